@@ -202,9 +202,10 @@ or dropped at once. A request and a release of one bound core in the same cycle 
 waiting. A dropped request or release has no other effect. Misses are never passed to a core. The
 core stays waiting and is offered to the shards again.
 
-``core_rel_ready`` of a link is 0 while that link's previous release is still waiting for its
-shard. A release that names the core's bound flow is accepted in the cycle of the transfer and
-reaches the shard of flow bits [1:0]. Releases from the eight links to one shard are taken round
+``core_rel_ready`` of a link is 0 in the cycle after each transfer, and while that link's previous
+release is still waiting for its shard. A transferred release is registered and checked against the
+core's entry in the next cycle, or later while the link's previous release still waits. A release
+that names the core's bound flow then changes the entry and reaches the shard of flow bits [1:0]. Releases from the eight links to one shard are taken round
 robin.
 
 Each cycle every shard may take one request. The 64 cores form four groups of 16 (cores 16g to

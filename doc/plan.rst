@@ -69,7 +69,8 @@ Top units
        32-entry queues, one a shard, with a staging register for each queue head
    * - ``u_dispatch``
      - ``ing_dispatch``
-     - One add a shard a cycle, round robin between the links
+     - One add a shard a cycle, round robin between the links, with a skid register a shard so
+       that ``add_ready`` only loads registers
    * - ``u_cfg``
      - ``cfg_dec``
      - Class-set table (64 x ``NUM_CLASSES``, clock-gated) and its coverage check
@@ -81,7 +82,7 @@ Top units
      - Two-entry queue a shard, one output register a cluster link, misses consumed
    * - ``u_rel_xbar``
      - ``rel_xbar``
-     - Owner check, one holding register a link, round robin into each shard
+     - Input register, owner check, one holding register a link, round robin into each shard
    * - ``u_pbus``
      - ``pbus_pipe``
      - Two 576-bit register stages on ``bus_clk``

@@ -29,8 +29,16 @@ module rel_xbar
   localparam int LINK_BITS = 3;
   localparam int LINK_SIZE = 8;
 
+  // Release input registers
+  logic [NUM_LINKS-1:0]                     taken_valid;
+  logic [NUM_LINKS-1:0][LINK_CORE_BITS-1:0] taken_core;
+  logic [NUM_LINKS-1:0][FLOW_BITS-1:0]      taken_flow;
+  logic [NUM_LINKS-1:0]                     taken_leave;
+  logic [NUM_LINKS-1:0]                     taken_valid_next;
+
   // Owner check
   logic [NUM_LINKS-1:0][LINK_SIZE-1:0]      owner_match;
+  logic [NUM_LINKS-1:0]                     owner_ok;
 
   // Link holding registers
   logic [NUM_LINKS-1:0]                     hold_valid;
@@ -46,17 +54,22 @@ module rel_xbar
   logic [NUM_SHARDS-1:0][LINK_BITS-1:0]     shard_link;
   logic [NUM_SHARDS-1:0]                    shard_load;
 
-  // Check each release against the core table as it is taken
-  // Every core of the link is compared in parallel, so the port only drives the final select.
+  // Check each registered release against the core table
+  // A release that names the bound flow moves on only into an empty holding register, so the
+  // table update never waits for a shard's rel_ready in the same cycle. Any other release is
+  // dropped at once.
   always_comb begin
     for (int link = 0; link < NUM_LINKS; link++) begin
       for (int member = 0; member < LINK_SIZE; member++) begin
         owner_match[link][member] = core_bound[LINK_SIZE * link + member] &&
-                              core_flow[LINK_SIZE * link + member] == core_rel_flow[link];
+                              core_flow[LINK_SIZE * link + member] == taken_flow[link];
       end
-      release_valid[link] = core_rel_valid[link] && core_rel_ready[link] &&
-                            owner_match[link][core_rel_core[link]];
-      release_core[link] = core_rel_core[link];
+      owner_ok[link] = owner_match[link][taken_core[link]];
+      release_valid[link] = taken_valid[link] && owner_ok[link] && !hold_valid[link];
+      release_core[link] = taken_core[link];
+      taken_leave[link] = taken_valid[link] && (!owner_ok[link] || !hold_valid[link]);
+      taken_valid_next[link] = (core_rel_valid[link] && core_rel_ready[link]) ||
+                               (taken_valid[link] && !taken_leave[link]);
     end
   end
 
@@ -88,21 +101,29 @@ module rel_xbar
     end
   end
 
-  // Hold accepted releases
-  // Ready is taken from the next holding state, so it is 0 exactly while a release still waits.
+  // Register releases and hold accepted ones
+  // Ready is 0 in the cycle after a transfer and while the input register still waits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_rel_ready <= '0;
+      taken_valid <= '0;
+      taken_core <= '0;
+      taken_flow <= '0;
       hold_valid <= '0;
       hold_core <= '0;
       hold_flow <= '0;
     end else begin
-      core_rel_ready <= {NUM_LINKS{top_ready}} & ~hold_valid_next;
+      core_rel_ready <= {NUM_LINKS{top_ready}} & ~taken_valid_next;
+      taken_valid <= taken_valid_next;
       hold_valid <= hold_valid_next;
       for (int link = 0; link < NUM_LINKS; link++) begin
+        if (core_rel_valid[link] && core_rel_ready[link]) begin
+          taken_core[link] <= core_rel_core[link];
+          taken_flow[link] <= core_rel_flow[link];
+        end
         if (release_valid[link]) begin
-          hold_core[link] <= core_rel_core[link];
-          hold_flow[link] <= core_rel_flow[link];
+          hold_core[link] <= taken_core[link];
+          hold_flow[link] <= taken_flow[link];
         end
       end
     end
