@@ -181,7 +181,7 @@ the flow number, and it has a pending bit.
    * - Request sent to a shard
      - waiting
      - sent
-   * - Grant passed to the core's link register
+   * - Grant passed to the output stage of the core's link
      - sent
      - bound with the granted flow
    * - Miss returned by a shard

@@ -79,7 +79,8 @@ Top units
      - Per-core table, exclusive allocation of waiting cores to shards
    * - ``u_gnt_xbar``
      - ``gnt_xbar``
-     - Two-entry queue a shard, one output register a cluster link, misses consumed
+     - Two-entry queue a shard, an output register and a skid register a cluster link, misses
+       consumed
    * - ``u_rel_xbar``
      - ``rel_xbar``
      - Input register, owner check, one holding register a link, round robin into each shard

@@ -61,6 +61,13 @@ module gnt_xbar
   logic [NUM_LINKS-1:0]                 link_any;
   logic [NUM_LINKS-1:0][1:0]            link_shard;
   logic [NUM_LINKS-1:0]                 link_load;
+  logic [NUM_LINKS-1:0]                 out_free;
+
+  // Link skid registers
+  logic [NUM_LINKS-1:0]                     skid_valid;
+  logic [NUM_LINKS-1:0][LINK_CORE_BITS-1:0] skid_core;
+  logic [NUM_LINKS-1:0][FLOW_BITS-1:0]      skid_flow;
+  logic [NUM_LINKS-1:0][DESC_BITS-1:0]      skid_desc;
 
   // Move answers from the input registers into the queues
   always_comb begin
@@ -86,7 +93,8 @@ module gnt_xbar
           link_shard[link] = 2'(link_pointer[link] + 2'(step));
         end
       end
-      link_load[link] = link_any[link] && (!core_gnt_valid[link] || core_gnt_ready[link]);
+      link_load[link] = link_any[link] && !skid_valid[link];
+      out_free[link] = !core_gnt_valid[link] || core_gnt_ready[link];
     end
   end
 
@@ -138,7 +146,9 @@ module gnt_xbar
     end
   end
 
-  // Load the link output registers
+  // Load the link output and skid registers
+  // A grant is taken from the queues only while the link's skid register is empty, so
+  // core_gnt_ready loads the link's registers and never reaches the queues or the core table.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_pointer <= '0;
@@ -146,16 +156,33 @@ module gnt_xbar
       core_gnt_core <= '0;
       core_gnt_flow <= '0;
       core_gnt_desc <= '0;
+      skid_valid <= '0;
+      skid_core <= '0;
+      skid_flow <= '0;
+      skid_desc <= '0;
     end else begin
       for (int link = 0; link < NUM_LINKS; link++) begin
         if (link_load[link]) begin
           link_pointer[link] <= link_shard[link] + 1'b1;
+        end
+        if (out_free[link] && skid_valid[link]) begin
           core_gnt_valid[link] <= 1'b1;
-          core_gnt_core[link] <= queue_head[link_shard[link]].core[LINK_CORE_BITS-1:0];
-          core_gnt_flow[link] <= {queue_head[link_shard[link]].slot, link_shard[link]};
+          core_gnt_core[link] <= skid_core[link];
+          core_gnt_flow[link] <= skid_flow[link];
+          core_gnt_desc[link] <= skid_desc[link];
+          skid_valid[link] <= 1'b0;
+        end else if (out_free[link] && link_load[link]) begin
+          core_gnt_valid[link] <= 1'b1;
+          core_gnt_core[link] <= grant_core[link];
+          core_gnt_flow[link] <= grant_flow[link];
           core_gnt_desc[link] <= queue_head[link_shard[link]].desc;
-        end else if (core_gnt_ready[link]) begin
+        end else if (out_free[link]) begin
           core_gnt_valid[link] <= 1'b0;
+        end else if (link_load[link]) begin
+          skid_valid[link] <= 1'b1;
+          skid_core[link] <= grant_core[link];
+          skid_flow[link] <= grant_flow[link];
+          skid_desc[link] <= queue_head[link_shard[link]].desc;
         end
       end
     end
