@@ -92,6 +92,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -repair_clock_nets -max_skew 20
+export MEMORY_CLOCK_KEEP = 1
 export CLOCK_WIRE_LAYER = M5
 export MACRO_CLOCK_PINS = fakeregfile_128x64/wclk fakeregfile_128x64/rclk
 

@@ -64,6 +64,18 @@ dict for {inst_name pin_names} $memories {
     -buffer_name memory_clock -net_name memory_clock
   puts [format "Clock tree: %s on its own buffer from %s, %.1f um from the leaf buffer" $inst_name \
     [$parent getName] [expr {$best_distance / double($dbu)}]]
+
+  # Keep the memory's buffer at the leaf size where the level asks for it, because repair may
+  # otherwise size it down until two 25 fF clock pins see too slow an edge
+  if {[info exists ::env(MEMORY_CLOCK_KEEP)] && $::env(MEMORY_CLOCK_KEEP)} {
+    set clock_net [[$inst findITerm [lindex $pin_names 0]] getNet]
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+        puts "Clock tree: kept [[$iterm getInst] getName] at [[[$iterm getInst] getMaster] getName]"
+      }
+    }
+  }
 }
 detailed_placement
 
