@@ -86,9 +86,9 @@ latency.
 Test
 ----
 
-``scan_en`` switches every chain to shift. The top has 42 chains: eight on ``sched_clk``
-(``scan_in[7:0]``), two on ``bus_clk`` (``scan_in[9:8]``) and eight for each shard
-(``scan_in[10+8k+7:10+8k]`` for ``u_shardK``). Each chain holds at most 600 flops of one clock. The
+``scan_en`` switches every chain to shift. The top has 43 chains: nine on ``sched_clk``
+(``scan_in[8:0]``), two on ``bus_clk`` (``scan_in[10:9]``) and eight for each shard
+(``scan_in[11+8k+7:11+8k]`` for ``u_shardK``). Each chain holds at most 600 flops of one clock. The
 scan flops of this kit have only an inverting output, so a chain may invert the data it shifts:
 the chain order and polarity are in the scan report of the layout build. Shift at 100 MHz on both
 clocks.

@@ -101,8 +101,8 @@ Top ports
      - Scan shift enable, 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 42, 42
-     - Scan chains: [7:0] top ``sched_clk``, [9:8] top ``bus_clk``, [10+8k+7:10+8k] shard k
+     - 43, 43
+     - Scan chains: [8:0] top ``sched_clk``, [10:9] top ``bus_clk``, [11+8k+7:11+8k] shard k
 
 ``scan_out`` is 0 in the RTL. The chains are inserted and stitched in the layout, so their contents
 are defined by the netlist and tested by the scan shift simulation.

@@ -368,7 +368,7 @@ Test
 
 Every flop is a scan flop except the first stage of the reset synchronizer. Chains hold at most 600
 flops and one clock each. A shard has eight chains on its own scan ports, wired straight to top
-ports. The top has eight ``sched_clk`` chains and two ``bus_clk`` chains (1,152 bus flops). Clock gates
+ports. The top has nine ``sched_clk`` chains and two ``bus_clk`` chains (1,152 bus flops). Clock gates
 (``clk_gate``, an ICG whose test enable is ``scan_en``) gate configuration registers, the class-set
 table and queue storage. Scan flops replace the plain ones after the floorplan and are stitched by
 location after global placement.

@@ -47,7 +47,7 @@ package sch_pkg;
 
   // Scan chains
   localparam int SHARD_SCAN_CHAINS = 8;
-  localparam int TOP_SCHED_CHAINS = 8;
+  localparam int TOP_SCHED_CHAINS = 9;
   localparam int TOP_BUS_CHAINS = 2;
   localparam int TOP_SCAN_CHAINS = TOP_SCHED_CHAINS + TOP_BUS_CHAINS + NUM_SHARDS * SHARD_SCAN_CHAINS;
 

@@ -35,9 +35,9 @@ LEVELS = {
         "pins": [("core_*", "top"), ("nic_*", "bottom"), ("pbus_in*", "left"),
                  ("pbus_out*", "right"), ("sched_clk", "bottom"), ("bus_clk", "bottom"),
                  ("sched_rst_n", "bottom"), ("scan_*", "bottom")],
-        "chains": dict([(index, "sched_clk") for index in range(8)] +
-                       [(8, "bus_clk"), (9, "bus_clk")]),
-        "block_chains": (10, 8),
+        "chains": dict([(index, "sched_clk") for index in range(9)] +
+                       [(9, "bus_clk"), (10, "bus_clk")]),
+        "block_chains": (11, 8),
         "plain_flops": ["*u_rst_sync.stage1*"],
     },
 }

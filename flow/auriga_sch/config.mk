@@ -64,8 +64,8 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export SCAN_CHAINS = sched_clk:8:0 bus_clk:2:8
-export SCAN_BLOCK_CHAINS = sch_shard:8:10
+export SCAN_CHAINS = sched_clk:9:0 bus_clk:2:9
+export SCAN_BLOCK_CHAINS = sch_shard:8:11
 export SCAN_CHAIN_LIMIT = 600
 
 # Routing

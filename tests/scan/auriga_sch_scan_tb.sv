@@ -8,7 +8,7 @@ module auriga_sch_scan_tb;
   logic [41:0] scan_in;
   wire  [41:0] scan_out;
 
-  scan_shift #(.CHAINS(42)) driver (
+  scan_shift #(.CHAINS(43)) driver (
     .clock(clock),
     .scan_in(scan_in),
     .scan_out(scan_out)
