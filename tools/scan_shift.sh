@@ -44,7 +44,7 @@ case $level in
     block_netlists=()
     ;;
   auriga_sch)
-    chains=42
+    chains=43
     netlist=${2:-$(final_netlist auriga_sch)}
     shard_netlist=$(final_netlist sch_shard)
     [[ -f build/layout/sch_shard/scan_chains.rpt ]] || fail "no build/layout/sch_shard/scan_chains.rpt"
