@@ -165,24 +165,27 @@ module gnt_xbar
         if (link_load[link]) begin
           link_pointer[link] <= link_shard[link] + 1'b1;
         end
-        if (out_free[link] && skid_valid[link]) begin
-          core_gnt_valid[link] <= 1'b1;
-          core_gnt_core[link] <= skid_core[link];
-          core_gnt_flow[link] <= skid_flow[link];
-          core_gnt_desc[link] <= skid_desc[link];
-          skid_valid[link] <= 1'b0;
-        end else if (out_free[link] && link_load[link]) begin
-          core_gnt_valid[link] <= 1'b1;
-          core_gnt_core[link] <= grant_core[link];
-          core_gnt_flow[link] <= grant_flow[link];
-          core_gnt_desc[link] <= queue_head[link_shard[link]].desc;
-        end else if (out_free[link]) begin
-          core_gnt_valid[link] <= 1'b0;
-        end else if (link_load[link]) begin
-          skid_valid[link] <= 1'b1;
+        if (!skid_valid[link]) begin
           skid_core[link] <= grant_core[link];
           skid_flow[link] <= grant_flow[link];
           skid_desc[link] <= queue_head[link_shard[link]].desc;
+        end
+        if (out_free[link]) begin
+          skid_valid[link] <= 1'b0;
+        end else if (link_load[link]) begin
+          skid_valid[link] <= 1'b1;
+        end
+        if (out_free[link]) begin
+          core_gnt_valid[link] <= skid_valid[link] || link_load[link];
+          if (skid_valid[link]) begin
+            core_gnt_core[link] <= skid_core[link];
+            core_gnt_flow[link] <= skid_flow[link];
+            core_gnt_desc[link] <= skid_desc[link];
+          end else begin
+            core_gnt_core[link] <= grant_core[link];
+            core_gnt_flow[link] <= grant_flow[link];
+            core_gnt_desc[link] <= queue_head[link_shard[link]].desc;
+          end
         end
       end
     end
