@@ -48,6 +48,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_grid.tcl
 export GRID_PIN_LAYER = M9
 export TOP_STACK_PITCH = 5.4
+export TOP_STACK_WIDTH = 0.576
+export TOP_STRAP_PITCH = 5.4
+export TOP_FIFO_STRAP_PITCH = 2.7
 export TOP_MESH_PITCH = 10.8
 export TOP_MESH_WIDTH = 2.0
 
@@ -67,6 +70,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = sched_clk:9:0 bus_clk:2:9
 export SCAN_BLOCK_CHAINS = sch_shard:8:11
 export SCAN_CHAIN_LIMIT = 600
+export SCAN_PORTS_AT_CHAINS = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2

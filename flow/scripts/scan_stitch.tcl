@@ -86,6 +86,47 @@ proc release_port {block name} {
   return $bterm
 }
 
+# Move a port to the bottom edge near a place, clear of the pins already there
+proc move_port {block name x_dbu} {
+  set bterm [$block findBTerm $name]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set layer [$box getTechLayer]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set step [expr {2 * max([$layer getPitchX], [$layer getPitch])}]
+  set taken {}
+  foreach other [$block getBTerms] {
+    if {$other == $bterm} {
+      continue
+    }
+    foreach pin [$other getBPins] {
+      foreach shape [$pin getBoxes] {
+        if {[$shape getTechLayer] == $layer && [$shape yMin] == [$box yMin]} {
+          lappend taken [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        }
+      }
+    }
+  }
+  set x [expr {($x_dbu / $step) * $step}]
+  for {set tries 0} {$tries < 200} {incr tries} {
+    set clear 1
+    foreach centre $taken {
+      if {abs($centre - $x) < $step} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      break
+    }
+    set x [expr {$x + $step}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  place_pin -pin_name $name -layer [$layer getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double([$box yMin] + $height / 2) / $dbu}]] \
+    -pin_size [list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+}
+
 # Sort the flops of each clock by location
 set dbu [$block getDbUnitsPerMicron]
 set chain_limit $::env(SCAN_CHAIN_LIMIT)
@@ -145,6 +186,13 @@ foreach plan $::env(SCAN_CHAINS) {
     [release_port $block "scan_out\[$port\]"] connect $previous
     set head [[lindex $order 0 0] getName]
     set tail [[lindex $order end 0] getName]
+
+    # Put the chain's ports under its two ends where the level asks for it, because the pin placer
+    # saw these ports unconnected and bunched them at one corner
+    if {[info exists ::env(SCAN_PORTS_AT_CHAINS)] && $::env(SCAN_PORTS_AT_CHAINS)} {
+      move_port $block "scan_in\[$port\]" [lindex $order 0 1]
+      move_port $block "scan_out\[$port\]" [lindex $order end 1]
+    }
     puts $report "chain $port clock $clock flops [llength $order] first $head last $tail"
     puts "Scan stitch: chain $port on $clock, [llength $order] flops"
   }
