@@ -162,6 +162,7 @@ def main():
     parser.add_argument("--root", default=".")
     parser.add_argument("--shard-def", default="build/layout/sch_shard/final/sch_shard.def")
     parser.add_argument("--top-def", default="build/layout/auriga_sch/final/auriga_sch.def")
+    parser.add_argument("--flat-ir", default="build/flat_ir/flat_ir.json")
     parser.add_argument("--shard-report", nargs="+",
                         default=["build/signoff/sch_shard/report.json", "build/route/so_shard/report.json"])
     parser.add_argument("--top-report", nargs="+",
@@ -229,13 +230,29 @@ def main():
         return check
 
     def ir_sum():
+        # The flat drop over both levels is the sum that the specification limits. The sign-off
+        # figures of the two levels are printed beside it only.
         shard_path, shard = newest_report("sch_shard", args.shard_report)
         shard_drop = figure(shard, "ir_drop_pct", shard_path)
-        print("targets: shard ir_drop_pct %.3f from %s" % (shard_drop, shard_path), flush=True)
         top_path, top = newest_report("auriga_sch", args.top_report)
         top_drop = figure(top, "ir_drop_pct", top_path)
-        total = shard_drop + top_drop
-        return "%.2f%% (shard %.2f + top %.2f)" % (total, shard_drop, top_drop), total <= 3.0
+        print("targets: sign-off ir_drop_pct shard %.3f (%s), top %.3f (%s)" % (
+            shard_drop, shard_path, top_drop, top_path), flush=True)
+        if not os.path.isfile(args.flat_ir):
+            raise Missing("no flat drop report %s" % args.flat_ir)
+        with open(args.flat_ir) as handle:
+            flat = json.load(handle)
+        worst = None
+        for net in ("VDD", "VSS"):
+            try:
+                drop = float(flat["drop"][net]["all"]["drop_pct"])
+            except (KeyError, TypeError, ValueError):
+                raise Missing("no %s drop over every cell in %s" % (net, args.flat_ir))
+            if worst is None or drop > worst[1]:
+                worst = (net, drop)
+        text = "%.2f%% flat on %s (%s); sign-off sum %.2f%% (shard %.2f + top %.2f)" % (
+            worst[1], worst[0], args.flat_ir, shard_drop + top_drop, shard_drop, top_drop)
+        return text, worst[1] <= 3.0
 
     judge("shard utilization", "52% +-1", utilization)
     judge("channels between shards", "12 um", channel)
