@@ -1,6 +1,6 @@
-# Checks beside sign-off: scan shift, reset, flat timing and targets
+# Checks beside sign-off: scan shift, reset, flat timing, flat drop and targets
 
-OWN_CHECKS := scan-shift reset-sim flat-timing check-targets
+OWN_CHECKS := scan-shift reset-sim flat-timing flat-ir check-targets
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -22,6 +22,9 @@ reset-sim:
 
 flat-timing:
 	tools/flat_timing.sh
+
+flat-ir:
+	$(or $(PYTHON),python3) scripts/flat_ir.py
 
 check-targets:
 	$(or $(PYTHON),python3) scripts/check_targets.py
