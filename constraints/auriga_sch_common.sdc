@@ -67,9 +67,9 @@ set_input_delay {*}$bus_outside -min 0 [get_ports pbus_in*]
 set_output_delay {*}$bus_outside -max 450 [get_ports pbus_out*]
 set_output_delay {*}$bus_outside -min 0 [get_ports pbus_out*]
 
-# Scan chains, by clock: bits 9 and 8 are the bus chains, the rest run on sched_clk
-set bus_scan_in [get_ports {scan_in[8] scan_in[9]}]
-set bus_scan_out [get_ports {scan_out[8] scan_out[9]}]
+# Scan chains, by clock: bits 10 and 9 are the bus chains, the rest run on sched_clk
+set bus_scan_in [get_ports {scan_in[9] scan_in[10]}]
+set bus_scan_out [get_ports {scan_out[9] scan_out[10]}]
 set sched_scan_in [delete_from_list [get_ports scan_in*] $bus_scan_in]
 set sched_scan_out [delete_from_list [get_ports scan_out*] $bus_scan_out]
 
