@@ -86,14 +86,15 @@ proc release_port {block name} {
   return $bterm
 }
 
-# Move a port to the bottom edge near a place, clear of the pins already there
+# Move a port to the bottom edge near a place, on a track of its layer and clear of the pins there
 proc move_port {block name x_dbu} {
   set bterm [$block findBTerm $name]
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set layer [$box getTechLayer]
   set width [expr {[$box xMax] - [$box xMin]}]
   set height [expr {[$box yMax] - [$box yMin]}]
-  set step [expr {2 * max([$layer getPitchX], [$layer getPitch])}]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  set spacing [expr {2 * ([lindex $tracks 1] - [lindex $tracks 0])}]
   set taken {}
   foreach other [$block getBTerms] {
     if {$other == $bterm} {
@@ -107,19 +108,29 @@ proc move_port {block name x_dbu} {
       }
     }
   }
-  set x [expr {($x_dbu / $step) * $step}]
-  for {set tries 0} {$tries < 200} {incr tries} {
+  set nearest 0
+  for {set index 0} {$index < [llength $tracks]} {incr index} {
+    if {abs([lindex $tracks $index] - $x_dbu) < abs([lindex $tracks $nearest] - $x_dbu)} {
+      set nearest $index
+    }
+  }
+  set x ""
+  for {set index $nearest} {$index < [llength $tracks]} {incr index} {
+    set candidate [lindex $tracks $index]
     set clear 1
     foreach centre $taken {
-      if {abs($centre - $x) < $step} {
+      if {abs($centre - $candidate) < $spacing} {
         set clear 0
         break
       }
     }
     if {$clear} {
+      set x $candidate
       break
     }
-    set x [expr {$x + $step}]
+  }
+  if {$x == ""} {
+    utl::error FLW 928 "No free track for port $name."
   }
   set dbu [$block getDbUnitsPerMicron]
   place_pin -pin_name $name -layer [$layer getName] \
