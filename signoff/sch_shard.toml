@@ -40,390 +40,392 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # (flow/scripts/power_sources.py)
 [power]
 sources.VDD = [
-  ["M5", 2.472, 1.384],
-  ["M5", 2.472, 6.784],
-  ["M5", 2.472, 12.184],
-  ["M5", 2.472, 17.584],
-  ["M5", 2.472, 22.984],
-  ["M5", 2.472, 28.384],
-  ["M5", 2.472, 33.784],
-  ["M5", 2.472, 39.184],
-  ["M5", 2.472, 44.584],
-  ["M5", 2.472, 49.984],
-  ["M5", 2.472, 55.384],
-  ["M5", 2.472, 60.784],
-  ["M5", 2.472, 66.184],
-  ["M5", 2.472, 71.584],
-  ["M5", 2.472, 76.984],
-  ["M5", 2.472, 82.384],
-  ["M5", 2.472, 87.784],
-  ["M5", 2.472, 93.184],
-  ["M5", 2.472, 98.584],
-  ["M5", 2.472, 103.984],
-  ["M5", 2.472, 109.384],
-  ["M5", 2.472, 114.784],
-  ["M5", 2.472, 120.184],
-  ["M5", 2.472, 125.584],
-  ["M5", 2.472, 130.984],
-  ["M5", 2.472, 136.384],
-  ["M5", 2.472, 141.784],
-  ["M5", 2.472, 147.184],
-  ["M5", 2.472, 152.584],
-  ["M5", 7.872, 1.384],
-  ["M5", 7.872, 6.784],
-  ["M5", 7.872, 12.184],
-  ["M5", 7.872, 17.584],
-  ["M5", 7.872, 22.984],
-  ["M5", 7.872, 28.384],
-  ["M5", 7.872, 33.784],
-  ["M5", 7.872, 39.184],
-  ["M5", 7.872, 44.584],
-  ["M5", 7.872, 49.984],
-  ["M5", 7.872, 55.384],
-  ["M5", 7.872, 60.784],
-  ["M5", 7.872, 66.184],
-  ["M5", 7.872, 71.584],
-  ["M5", 7.872, 76.984],
-  ["M5", 7.872, 82.384],
-  ["M5", 7.872, 87.784],
-  ["M5", 7.872, 93.184],
-  ["M5", 7.872, 98.584],
-  ["M5", 7.872, 103.984],
-  ["M5", 7.872, 109.384],
-  ["M5", 7.872, 114.784],
-  ["M5", 7.872, 120.184],
-  ["M5", 7.872, 125.584],
-  ["M5", 7.872, 130.984],
-  ["M5", 7.872, 136.384],
-  ["M5", 7.872, 141.784],
-  ["M5", 7.872, 147.184],
-  ["M5", 7.872, 152.584],
-  ["M5", 13.272, 1.384],
-  ["M5", 13.272, 6.784],
-  ["M5", 13.272, 12.184],
-  ["M5", 13.272, 17.584],
-  ["M5", 13.272, 22.984],
-  ["M5", 13.272, 28.384],
-  ["M5", 13.272, 33.784],
-  ["M5", 13.272, 39.184],
-  ["M5", 13.272, 44.584],
-  ["M5", 13.272, 49.984],
-  ["M5", 13.272, 55.384],
-  ["M5", 13.272, 60.784],
-  ["M5", 13.272, 66.184],
-  ["M5", 13.272, 71.584],
-  ["M5", 13.272, 76.984],
-  ["M5", 13.272, 82.384],
-  ["M5", 13.272, 87.784],
-  ["M5", 13.272, 93.184],
-  ["M5", 13.272, 98.584],
-  ["M5", 13.272, 103.984],
-  ["M5", 13.272, 109.384],
-  ["M5", 13.272, 114.784],
-  ["M5", 13.272, 120.184],
-  ["M5", 13.272, 125.584],
-  ["M5", 13.272, 130.984],
-  ["M5", 13.272, 136.384],
-  ["M5", 13.272, 141.784],
-  ["M5", 13.272, 147.184],
-  ["M5", 13.272, 152.584],
-  ["M5", 18.672, 1.384],
-  ["M5", 18.672, 6.784],
-  ["M5", 18.672, 12.184],
-  ["M5", 18.672, 17.584],
-  ["M5", 18.672, 22.984],
-  ["M5", 18.672, 28.384],
-  ["M5", 18.672, 33.784],
-  ["M5", 18.672, 39.184],
-  ["M5", 18.672, 44.584],
-  ["M5", 18.672, 49.984],
-  ["M5", 18.672, 55.384],
-  ["M5", 18.672, 60.784],
-  ["M5", 18.672, 66.184],
-  ["M5", 18.672, 71.584],
-  ["M5", 18.672, 76.984],
-  ["M5", 18.672, 82.384],
-  ["M5", 18.672, 87.784],
-  ["M5", 18.672, 93.184],
-  ["M5", 18.672, 98.584],
-  ["M5", 18.672, 103.984],
-  ["M5", 18.672, 109.384],
-  ["M5", 18.672, 114.784],
-  ["M5", 18.672, 120.184],
-  ["M5", 18.672, 125.584],
-  ["M5", 18.672, 130.984],
-  ["M5", 18.672, 136.384],
-  ["M5", 18.672, 141.784],
-  ["M5", 18.672, 147.184],
-  ["M5", 18.672, 152.584],
-  ["M5", 24.072, 1.384],
-  ["M5", 24.072, 6.784],
-  ["M5", 24.072, 12.184],
-  ["M5", 24.072, 17.584],
-  ["M5", 24.072, 22.984],
-  ["M5", 24.072, 28.384],
-  ["M5", 24.072, 33.784],
-  ["M5", 24.072, 39.184],
-  ["M5", 24.072, 44.584],
-  ["M5", 24.072, 49.984],
-  ["M5", 24.072, 55.384],
-  ["M5", 24.072, 60.784],
-  ["M5", 24.072, 66.184],
-  ["M5", 24.072, 71.584],
-  ["M5", 24.072, 76.984],
-  ["M5", 24.072, 82.384],
-  ["M5", 24.072, 87.784],
-  ["M5", 24.072, 93.184],
-  ["M5", 24.072, 98.584],
-  ["M5", 24.072, 103.984],
-  ["M5", 24.072, 109.384],
-  ["M5", 24.072, 114.784],
-  ["M5", 24.072, 120.184],
-  ["M5", 24.072, 125.584],
-  ["M5", 24.072, 130.984],
-  ["M5", 24.072, 136.384],
-  ["M5", 24.072, 141.784],
-  ["M5", 24.072, 147.184],
-  ["M5", 24.072, 152.584],
-  ["M5", 29.472, 1.384],
-  ["M5", 29.472, 6.784],
-  ["M5", 29.472, 12.184],
-  ["M5", 29.472, 17.584],
-  ["M5", 29.472, 22.984],
-  ["M5", 29.472, 28.384],
-  ["M5", 29.472, 33.784],
-  ["M5", 29.472, 39.184],
-  ["M5", 29.472, 44.584],
-  ["M5", 29.472, 49.984],
-  ["M5", 29.472, 55.384],
-  ["M5", 29.472, 60.784],
-  ["M5", 29.472, 66.184],
-  ["M5", 29.472, 71.584],
-  ["M5", 29.472, 76.984],
-  ["M5", 29.472, 82.384],
-  ["M5", 29.472, 87.784],
-  ["M5", 29.472, 93.184],
-  ["M5", 29.472, 98.584],
-  ["M5", 29.472, 103.984],
-  ["M5", 29.472, 109.384],
-  ["M5", 29.472, 114.784],
-  ["M5", 29.472, 120.184],
-  ["M5", 29.472, 125.584],
-  ["M5", 29.472, 130.984],
-  ["M5", 29.472, 136.384],
-  ["M5", 29.472, 141.784],
-  ["M5", 29.472, 147.184],
-  ["M5", 29.472, 152.584],
-  ["M5", 34.872, 1.384],
-  ["M5", 34.872, 6.784],
-  ["M5", 34.872, 12.184],
-  ["M5", 34.872, 17.584],
-  ["M5", 34.872, 22.984],
-  ["M5", 34.872, 28.384],
-  ["M5", 34.872, 33.784],
-  ["M5", 34.872, 39.184],
-  ["M5", 34.872, 44.584],
-  ["M5", 34.872, 49.984],
-  ["M5", 34.872, 55.384],
-  ["M5", 34.872, 60.784],
-  ["M5", 34.872, 66.184],
-  ["M5", 34.872, 71.584],
-  ["M5", 34.872, 76.984],
-  ["M5", 34.872, 82.384],
-  ["M5", 34.872, 87.784],
-  ["M5", 34.872, 93.184],
-  ["M5", 34.872, 98.584],
-  ["M5", 34.872, 103.984],
-  ["M5", 34.872, 109.384],
-  ["M5", 34.872, 114.784],
-  ["M5", 34.872, 120.184],
-  ["M5", 34.872, 125.584],
-  ["M5", 34.872, 130.984],
-  ["M5", 34.872, 136.384],
-  ["M5", 34.872, 141.784],
-  ["M5", 34.872, 147.184],
-  ["M5", 34.872, 152.584],
-  ["M5", 40.272, 1.384],
-  ["M5", 40.272, 6.784],
-  ["M5", 40.272, 12.184],
-  ["M5", 40.272, 17.584],
-  ["M5", 40.272, 22.984],
-  ["M5", 40.272, 28.384],
-  ["M5", 40.272, 33.784],
-  ["M5", 40.272, 39.184],
-  ["M5", 40.272, 44.584],
-  ["M5", 40.272, 49.984],
-  ["M5", 40.272, 55.384],
-  ["M5", 40.272, 60.784],
-  ["M5", 40.272, 66.184],
-  ["M5", 40.272, 71.584],
-  ["M5", 40.272, 76.984],
-  ["M5", 40.272, 82.384],
-  ["M5", 40.272, 87.784],
-  ["M5", 40.272, 93.184],
-  ["M5", 40.272, 98.584],
-  ["M5", 40.272, 103.984],
-  ["M5", 40.272, 109.384],
-  ["M5", 40.272, 114.784],
-  ["M5", 40.272, 120.184],
-  ["M5", 40.272, 125.584],
-  ["M5", 40.272, 130.984],
-  ["M5", 40.272, 136.384],
-  ["M5", 40.272, 141.784],
-  ["M5", 40.272, 147.184],
-  ["M5", 40.272, 152.584],
-  ["M5", 45.672, 1.384],
-  ["M5", 45.672, 6.784],
-  ["M5", 45.672, 12.184],
-  ["M5", 45.672, 17.584],
-  ["M5", 45.672, 22.984],
-  ["M5", 45.672, 28.384],
-  ["M5", 45.672, 33.784],
-  ["M5", 45.672, 39.184],
-  ["M5", 45.672, 44.584],
-  ["M5", 45.672, 49.984],
-  ["M5", 45.672, 55.384],
-  ["M5", 45.672, 60.784],
-  ["M5", 45.672, 66.184],
-  ["M5", 45.672, 71.584],
-  ["M5", 45.672, 76.984],
-  ["M5", 45.672, 82.384],
-  ["M5", 45.672, 87.784],
-  ["M5", 45.672, 93.184],
-  ["M5", 45.672, 98.584],
-  ["M5", 45.672, 103.984],
-  ["M5", 45.672, 109.384],
-  ["M5", 45.672, 114.784],
-  ["M5", 45.672, 120.184],
-  ["M5", 45.672, 125.584],
-  ["M5", 45.672, 130.984],
-  ["M5", 45.672, 136.384],
-  ["M5", 45.672, 141.784],
-  ["M5", 45.672, 147.184],
-  ["M5", 45.672, 152.584],
-  ["M5", 51.072, 1.384],
-  ["M5", 51.072, 6.784],
-  ["M5", 51.072, 12.184],
-  ["M5", 51.072, 17.584],
-  ["M5", 51.072, 22.984],
-  ["M5", 51.072, 28.384],
-  ["M5", 51.072, 33.784],
-  ["M5", 51.072, 39.184],
-  ["M5", 51.072, 44.584],
-  ["M5", 51.072, 49.984],
-  ["M5", 51.072, 55.384],
-  ["M5", 51.072, 60.784],
-  ["M5", 51.072, 66.184],
-  ["M5", 51.072, 71.584],
-  ["M5", 51.072, 76.984],
-  ["M5", 51.072, 82.384],
-  ["M5", 51.072, 87.784],
-  ["M5", 51.072, 93.184],
-  ["M5", 51.072, 98.584],
-  ["M5", 51.072, 103.984],
-  ["M5", 51.072, 109.384],
-  ["M5", 51.072, 114.784],
-  ["M5", 51.072, 120.184],
-  ["M5", 51.072, 125.584],
-  ["M5", 51.072, 130.984],
-  ["M5", 51.072, 136.384],
-  ["M5", 51.072, 141.784],
-  ["M5", 51.072, 147.184],
-  ["M5", 51.072, 152.584],
-  ["M5", 56.472, 1.384],
-  ["M5", 56.472, 6.784],
-  ["M5", 56.472, 12.184],
-  ["M5", 56.472, 17.584],
-  ["M5", 56.472, 22.984],
-  ["M5", 56.472, 28.384],
-  ["M5", 56.472, 33.784],
-  ["M5", 56.472, 39.184],
-  ["M5", 56.472, 44.584],
-  ["M5", 56.472, 49.984],
-  ["M5", 56.472, 55.384],
-  ["M5", 56.472, 60.784],
-  ["M5", 56.472, 66.184],
-  ["M5", 56.472, 71.584],
-  ["M5", 56.472, 76.984],
-  ["M5", 56.472, 82.384],
-  ["M5", 56.472, 87.784],
-  ["M5", 56.472, 93.184],
-  ["M5", 56.472, 98.584],
-  ["M5", 56.472, 103.984],
-  ["M5", 56.472, 109.384],
-  ["M5", 56.472, 114.784],
-  ["M5", 56.472, 120.184],
-  ["M5", 56.472, 125.584],
-  ["M5", 56.472, 130.984],
-  ["M5", 56.472, 136.384],
-  ["M5", 56.472, 141.784],
-  ["M5", 56.472, 147.184],
-  ["M5", 56.472, 152.584],
-  ["M5", 59.532, 114.784],
-  ["M5", 59.532, 120.184],
-  ["M5", 59.532, 125.584],
-  ["M5", 59.532, 130.984],
-  ["M5", 59.532, 136.384],
-  ["M5", 61.872, 1.384],
-  ["M5", 61.872, 6.784],
-  ["M5", 61.872, 12.184],
-  ["M5", 61.872, 17.584],
-  ["M5", 61.872, 22.984],
-  ["M5", 61.872, 28.384],
-  ["M5", 61.872, 33.784],
-  ["M5", 61.872, 39.184],
-  ["M5", 61.872, 44.584],
-  ["M5", 61.872, 49.984],
-  ["M5", 61.872, 55.384],
-  ["M5", 61.872, 60.784],
-  ["M5", 61.872, 66.184],
-  ["M5", 61.872, 71.584],
-  ["M5", 61.872, 76.984],
-  ["M5", 61.872, 82.384],
-  ["M5", 61.872, 87.784],
-  ["M5", 61.872, 93.184],
-  ["M5", 61.872, 98.584],
-  ["M5", 61.872, 103.984],
-  ["M5", 61.872, 109.384],
-  ["M5", 61.872, 114.784],
-  ["M5", 61.872, 120.184],
-  ["M5", 61.872, 125.584],
-  ["M5", 61.872, 130.984],
-  ["M5", 61.872, 136.384],
-  ["M5", 61.872, 141.784],
-  ["M5", 61.872, 147.184],
-  ["M5", 61.872, 152.584],
-  ["M5", 67.272, 1.384],
-  ["M5", 67.272, 6.784],
-  ["M5", 67.272, 12.184],
-  ["M5", 67.272, 17.584],
-  ["M5", 67.272, 22.984],
-  ["M5", 67.272, 28.384],
-  ["M5", 67.272, 33.784],
-  ["M5", 67.272, 39.184],
-  ["M5", 67.272, 44.584],
-  ["M5", 67.272, 49.984],
-  ["M5", 67.272, 55.384],
-  ["M5", 67.272, 60.784],
-  ["M5", 67.272, 66.184],
-  ["M5", 67.272, 71.584],
-  ["M5", 67.272, 76.984],
-  ["M5", 67.272, 82.384],
-  ["M5", 67.272, 87.784],
-  ["M5", 67.272, 93.184],
-  ["M5", 67.272, 98.584],
-  ["M5", 67.272, 103.984],
-  ["M5", 67.272, 109.384],
-  ["M5", 67.272, 114.784],
-  ["M5", 67.272, 120.184],
-  ["M5", 67.272, 125.584],
-  ["M5", 67.272, 130.984],
-  ["M5", 67.272, 136.384],
-  ["M5", 67.272, 141.784],
-  ["M5", 67.272, 147.184],
-  ["M5", 67.272, 152.584],
+  ["M5", 2.472, 1.672],
+  ["M5", 2.472, 7.072],
+  ["M5", 2.472, 12.472],
+  ["M5", 2.472, 17.872],
+  ["M5", 2.472, 23.272],
+  ["M5", 2.472, 28.672],
+  ["M5", 2.472, 34.072],
+  ["M5", 2.472, 39.472],
+  ["M5", 2.472, 44.872],
+  ["M5", 2.472, 50.272],
+  ["M5", 2.472, 55.672],
+  ["M5", 2.472, 61.072],
+  ["M5", 2.472, 66.472],
+  ["M5", 2.472, 71.872],
+  ["M5", 2.472, 77.272],
+  ["M5", 2.472, 82.672],
+  ["M5", 2.472, 88.072],
+  ["M5", 2.472, 93.472],
+  ["M5", 2.472, 98.872],
+  ["M5", 2.472, 104.272],
+  ["M5", 2.472, 109.672],
+  ["M5", 2.472, 115.072],
+  ["M5", 2.472, 120.472],
+  ["M5", 2.472, 125.872],
+  ["M5", 2.472, 131.272],
+  ["M5", 2.472, 136.672],
+  ["M5", 2.472, 142.072],
+  ["M5", 2.472, 147.472],
+  ["M5", 2.472, 152.872],
+  ["M5", 7.872, 1.672],
+  ["M5", 7.872, 7.072],
+  ["M5", 7.872, 12.472],
+  ["M5", 7.872, 17.872],
+  ["M5", 7.872, 23.272],
+  ["M5", 7.872, 28.672],
+  ["M5", 7.872, 34.072],
+  ["M5", 7.872, 39.472],
+  ["M5", 7.872, 44.872],
+  ["M5", 7.872, 50.272],
+  ["M5", 7.872, 55.672],
+  ["M5", 7.872, 61.072],
+  ["M5", 7.872, 66.472],
+  ["M5", 7.872, 71.872],
+  ["M5", 7.872, 77.272],
+  ["M5", 7.872, 82.672],
+  ["M5", 7.872, 88.072],
+  ["M5", 7.872, 93.472],
+  ["M5", 7.872, 98.872],
+  ["M5", 7.872, 104.272],
+  ["M5", 7.872, 109.672],
+  ["M5", 7.872, 115.072],
+  ["M5", 7.872, 120.472],
+  ["M5", 7.872, 125.872],
+  ["M5", 7.872, 131.272],
+  ["M5", 7.872, 136.672],
+  ["M5", 7.872, 142.072],
+  ["M5", 7.872, 147.472],
+  ["M5", 7.872, 152.872],
+  ["M5", 13.272, 1.672],
+  ["M5", 13.272, 7.072],
+  ["M5", 13.272, 12.472],
+  ["M5", 13.272, 17.872],
+  ["M5", 13.272, 23.272],
+  ["M5", 13.272, 28.672],
+  ["M5", 13.272, 34.072],
+  ["M5", 13.272, 39.472],
+  ["M5", 13.272, 44.872],
+  ["M5", 13.272, 50.272],
+  ["M5", 13.272, 55.672],
+  ["M5", 13.272, 61.072],
+  ["M5", 13.272, 66.472],
+  ["M5", 13.272, 71.872],
+  ["M5", 13.272, 77.272],
+  ["M5", 13.272, 82.672],
+  ["M5", 13.272, 88.072],
+  ["M5", 13.272, 93.472],
+  ["M5", 13.272, 98.872],
+  ["M5", 13.272, 104.272],
+  ["M5", 13.272, 109.672],
+  ["M5", 13.272, 115.072],
+  ["M5", 13.272, 120.472],
+  ["M5", 13.272, 125.872],
+  ["M5", 13.272, 131.272],
+  ["M5", 13.272, 136.672],
+  ["M5", 13.272, 142.072],
+  ["M5", 13.272, 147.472],
+  ["M5", 13.272, 152.872],
+  ["M5", 18.672, 1.672],
+  ["M5", 18.672, 7.072],
+  ["M5", 18.672, 12.472],
+  ["M5", 18.672, 17.872],
+  ["M5", 18.672, 23.272],
+  ["M5", 18.672, 28.672],
+  ["M5", 18.672, 34.072],
+  ["M5", 18.672, 39.472],
+  ["M5", 18.672, 44.872],
+  ["M5", 18.672, 50.272],
+  ["M5", 18.672, 55.672],
+  ["M5", 18.672, 61.072],
+  ["M5", 18.672, 66.472],
+  ["M5", 18.672, 71.872],
+  ["M5", 18.672, 77.272],
+  ["M5", 18.672, 82.672],
+  ["M5", 18.672, 88.072],
+  ["M5", 18.672, 93.472],
+  ["M5", 18.672, 98.872],
+  ["M5", 18.672, 104.272],
+  ["M5", 18.672, 109.672],
+  ["M5", 18.672, 115.072],
+  ["M5", 18.672, 120.472],
+  ["M5", 18.672, 125.872],
+  ["M5", 18.672, 131.272],
+  ["M5", 18.672, 136.672],
+  ["M5", 18.672, 142.072],
+  ["M5", 18.672, 147.472],
+  ["M5", 18.672, 152.872],
+  ["M5", 24.072, 1.672],
+  ["M5", 24.072, 7.072],
+  ["M5", 24.072, 12.472],
+  ["M5", 24.072, 17.872],
+  ["M5", 24.072, 23.272],
+  ["M5", 24.072, 28.672],
+  ["M5", 24.072, 34.072],
+  ["M5", 24.072, 39.472],
+  ["M5", 24.072, 44.872],
+  ["M5", 24.072, 50.272],
+  ["M5", 24.072, 55.672],
+  ["M5", 24.072, 61.072],
+  ["M5", 24.072, 66.472],
+  ["M5", 24.072, 71.872],
+  ["M5", 24.072, 77.272],
+  ["M5", 24.072, 82.672],
+  ["M5", 24.072, 88.072],
+  ["M5", 24.072, 93.472],
+  ["M5", 24.072, 98.872],
+  ["M5", 24.072, 104.272],
+  ["M5", 24.072, 109.672],
+  ["M5", 24.072, 115.072],
+  ["M5", 24.072, 120.472],
+  ["M5", 24.072, 125.872],
+  ["M5", 24.072, 131.272],
+  ["M5", 24.072, 136.672],
+  ["M5", 24.072, 142.072],
+  ["M5", 24.072, 147.472],
+  ["M5", 24.072, 152.872],
+  ["M5", 29.472, 1.672],
+  ["M5", 29.472, 7.072],
+  ["M5", 29.472, 12.472],
+  ["M5", 29.472, 17.872],
+  ["M5", 29.472, 23.272],
+  ["M5", 29.472, 28.672],
+  ["M5", 29.472, 34.072],
+  ["M5", 29.472, 39.472],
+  ["M5", 29.472, 44.872],
+  ["M5", 29.472, 50.272],
+  ["M5", 29.472, 55.672],
+  ["M5", 29.472, 61.072],
+  ["M5", 29.472, 66.472],
+  ["M5", 29.472, 71.872],
+  ["M5", 29.472, 77.272],
+  ["M5", 29.472, 82.672],
+  ["M5", 29.472, 88.072],
+  ["M5", 29.472, 93.472],
+  ["M5", 29.472, 98.872],
+  ["M5", 29.472, 104.272],
+  ["M5", 29.472, 109.672],
+  ["M5", 29.472, 115.072],
+  ["M5", 29.472, 120.472],
+  ["M5", 29.472, 125.872],
+  ["M5", 29.472, 131.272],
+  ["M5", 29.472, 136.672],
+  ["M5", 29.472, 142.072],
+  ["M5", 29.472, 147.472],
+  ["M5", 29.472, 152.872],
+  ["M5", 34.872, 1.672],
+  ["M5", 34.872, 7.072],
+  ["M5", 34.872, 12.472],
+  ["M5", 34.872, 17.872],
+  ["M5", 34.872, 23.272],
+  ["M5", 34.872, 28.672],
+  ["M5", 34.872, 34.072],
+  ["M5", 34.872, 39.472],
+  ["M5", 34.872, 44.872],
+  ["M5", 34.872, 50.272],
+  ["M5", 34.872, 55.672],
+  ["M5", 34.872, 61.072],
+  ["M5", 34.872, 66.472],
+  ["M5", 34.872, 71.872],
+  ["M5", 34.872, 77.272],
+  ["M5", 34.872, 82.672],
+  ["M5", 34.872, 88.072],
+  ["M5", 34.872, 93.472],
+  ["M5", 34.872, 98.872],
+  ["M5", 34.872, 104.272],
+  ["M5", 34.872, 109.672],
+  ["M5", 34.872, 115.072],
+  ["M5", 34.872, 120.472],
+  ["M5", 34.872, 125.872],
+  ["M5", 34.872, 131.272],
+  ["M5", 34.872, 136.672],
+  ["M5", 34.872, 142.072],
+  ["M5", 34.872, 147.472],
+  ["M5", 34.872, 152.872],
+  ["M5", 40.272, 1.672],
+  ["M5", 40.272, 7.072],
+  ["M5", 40.272, 12.472],
+  ["M5", 40.272, 17.872],
+  ["M5", 40.272, 23.272],
+  ["M5", 40.272, 28.672],
+  ["M5", 40.272, 34.072],
+  ["M5", 40.272, 39.472],
+  ["M5", 40.272, 44.872],
+  ["M5", 40.272, 50.272],
+  ["M5", 40.272, 55.672],
+  ["M5", 40.272, 61.072],
+  ["M5", 40.272, 66.472],
+  ["M5", 40.272, 71.872],
+  ["M5", 40.272, 77.272],
+  ["M5", 40.272, 82.672],
+  ["M5", 40.272, 88.072],
+  ["M5", 40.272, 93.472],
+  ["M5", 40.272, 98.872],
+  ["M5", 40.272, 104.272],
+  ["M5", 40.272, 109.672],
+  ["M5", 40.272, 115.072],
+  ["M5", 40.272, 120.472],
+  ["M5", 40.272, 125.872],
+  ["M5", 40.272, 131.272],
+  ["M5", 40.272, 136.672],
+  ["M5", 40.272, 142.072],
+  ["M5", 40.272, 147.472],
+  ["M5", 40.272, 152.872],
+  ["M5", 45.672, 1.672],
+  ["M5", 45.672, 7.072],
+  ["M5", 45.672, 12.472],
+  ["M5", 45.672, 17.872],
+  ["M5", 45.672, 23.272],
+  ["M5", 45.672, 28.672],
+  ["M5", 45.672, 34.072],
+  ["M5", 45.672, 39.472],
+  ["M5", 45.672, 44.872],
+  ["M5", 45.672, 50.272],
+  ["M5", 45.672, 55.672],
+  ["M5", 45.672, 61.072],
+  ["M5", 45.672, 66.472],
+  ["M5", 45.672, 71.872],
+  ["M5", 45.672, 77.272],
+  ["M5", 45.672, 82.672],
+  ["M5", 45.672, 88.072],
+  ["M5", 45.672, 93.472],
+  ["M5", 45.672, 98.872],
+  ["M5", 45.672, 104.272],
+  ["M5", 45.672, 109.672],
+  ["M5", 45.672, 115.072],
+  ["M5", 45.672, 120.472],
+  ["M5", 45.672, 125.872],
+  ["M5", 45.672, 131.272],
+  ["M5", 45.672, 136.672],
+  ["M5", 45.672, 142.072],
+  ["M5", 45.672, 147.472],
+  ["M5", 45.672, 152.872],
+  ["M5", 51.072, 1.672],
+  ["M5", 51.072, 7.072],
+  ["M5", 51.072, 12.472],
+  ["M5", 51.072, 17.872],
+  ["M5", 51.072, 23.272],
+  ["M5", 51.072, 28.672],
+  ["M5", 51.072, 34.072],
+  ["M5", 51.072, 39.472],
+  ["M5", 51.072, 44.872],
+  ["M5", 51.072, 50.272],
+  ["M5", 51.072, 55.672],
+  ["M5", 51.072, 61.072],
+  ["M5", 51.072, 66.472],
+  ["M5", 51.072, 71.872],
+  ["M5", 51.072, 77.272],
+  ["M5", 51.072, 82.672],
+  ["M5", 51.072, 88.072],
+  ["M5", 51.072, 93.472],
+  ["M5", 51.072, 98.872],
+  ["M5", 51.072, 104.272],
+  ["M5", 51.072, 109.672],
+  ["M5", 51.072, 115.072],
+  ["M5", 51.072, 120.472],
+  ["M5", 51.072, 125.872],
+  ["M5", 51.072, 131.272],
+  ["M5", 51.072, 136.672],
+  ["M5", 51.072, 142.072],
+  ["M5", 51.072, 147.472],
+  ["M5", 51.072, 152.872],
+  ["M5", 56.472, 1.672],
+  ["M5", 56.472, 7.072],
+  ["M5", 56.472, 12.472],
+  ["M5", 56.472, 17.872],
+  ["M5", 56.472, 23.272],
+  ["M5", 56.472, 28.672],
+  ["M5", 56.472, 34.072],
+  ["M5", 56.472, 39.472],
+  ["M5", 56.472, 44.872],
+  ["M5", 56.472, 50.272],
+  ["M5", 56.472, 55.672],
+  ["M5", 56.472, 61.072],
+  ["M5", 56.472, 66.472],
+  ["M5", 56.472, 71.872],
+  ["M5", 56.472, 77.272],
+  ["M5", 56.472, 82.672],
+  ["M5", 56.472, 88.072],
+  ["M5", 56.472, 93.472],
+  ["M5", 56.472, 98.872],
+  ["M5", 56.472, 104.272],
+  ["M5", 56.472, 109.672],
+  ["M5", 56.472, 115.072],
+  ["M5", 56.472, 120.472],
+  ["M5", 56.472, 125.872],
+  ["M5", 56.472, 131.272],
+  ["M5", 56.472, 136.672],
+  ["M5", 56.472, 142.072],
+  ["M5", 56.472, 147.472],
+  ["M5", 56.472, 152.872],
+  ["M5", 59.532, 109.914],
+  ["M5", 59.532, 115.072],
+  ["M5", 59.532, 120.472],
+  ["M5", 59.532, 125.872],
+  ["M5", 59.532, 131.272],
+  ["M5", 59.532, 136.672],
+  ["M5", 61.872, 1.672],
+  ["M5", 61.872, 7.072],
+  ["M5", 61.872, 12.472],
+  ["M5", 61.872, 17.872],
+  ["M5", 61.872, 23.272],
+  ["M5", 61.872, 28.672],
+  ["M5", 61.872, 34.072],
+  ["M5", 61.872, 39.472],
+  ["M5", 61.872, 44.872],
+  ["M5", 61.872, 50.272],
+  ["M5", 61.872, 55.672],
+  ["M5", 61.872, 61.072],
+  ["M5", 61.872, 66.472],
+  ["M5", 61.872, 71.872],
+  ["M5", 61.872, 77.272],
+  ["M5", 61.872, 82.672],
+  ["M5", 61.872, 88.072],
+  ["M5", 61.872, 93.472],
+  ["M5", 61.872, 98.872],
+  ["M5", 61.872, 104.272],
+  ["M5", 61.872, 109.672],
+  ["M5", 61.872, 115.072],
+  ["M5", 61.872, 120.472],
+  ["M5", 61.872, 125.872],
+  ["M5", 61.872, 131.272],
+  ["M5", 61.872, 136.672],
+  ["M5", 61.872, 142.072],
+  ["M5", 61.872, 147.472],
+  ["M5", 61.872, 152.872],
+  ["M5", 67.272, 1.672],
+  ["M5", 67.272, 7.072],
+  ["M5", 67.272, 12.472],
+  ["M5", 67.272, 17.872],
+  ["M5", 67.272, 23.272],
+  ["M5", 67.272, 28.672],
+  ["M5", 67.272, 34.072],
+  ["M5", 67.272, 39.472],
+  ["M5", 67.272, 44.872],
+  ["M5", 67.272, 50.272],
+  ["M5", 67.272, 55.672],
+  ["M5", 67.272, 61.072],
+  ["M5", 67.272, 66.472],
+  ["M5", 67.272, 71.872],
+  ["M5", 67.272, 77.272],
+  ["M5", 67.272, 82.672],
+  ["M5", 67.272, 88.072],
+  ["M5", 67.272, 93.472],
+  ["M5", 67.272, 98.872],
+  ["M5", 67.272, 104.272],
+  ["M5", 67.272, 109.672],
+  ["M5", 67.272, 115.072],
+  ["M5", 67.272, 120.472],
+  ["M5", 67.272, 125.872],
+  ["M5", 67.272, 131.272],
+  ["M5", 67.272, 136.672],
+  ["M5", 67.272, 142.072],
+  ["M5", 67.272, 147.472],
+  ["M5", 67.272, 152.872],
 ]
 sources.VSS = [
+  ["M5", 2.28, 1.173],
   ["M5", 2.28, 6.4],
   ["M5", 2.28, 11.8],
   ["M5", 2.28, 17.2],
@@ -452,6 +454,7 @@ sources.VSS = [
   ["M5", 2.28, 141.4],
   ["M5", 2.28, 146.8],
   ["M5", 2.28, 152.2],
+  ["M5", 7.68, 1.173],
   ["M5", 7.68, 6.4],
   ["M5", 7.68, 11.8],
   ["M5", 7.68, 17.2],
@@ -480,6 +483,7 @@ sources.VSS = [
   ["M5", 7.68, 141.4],
   ["M5", 7.68, 146.8],
   ["M5", 7.68, 152.2],
+  ["M5", 13.08, 1.173],
   ["M5", 13.08, 6.4],
   ["M5", 13.08, 11.8],
   ["M5", 13.08, 17.2],
@@ -508,6 +512,7 @@ sources.VSS = [
   ["M5", 13.08, 141.4],
   ["M5", 13.08, 146.8],
   ["M5", 13.08, 152.2],
+  ["M5", 18.48, 1.173],
   ["M5", 18.48, 6.4],
   ["M5", 18.48, 11.8],
   ["M5", 18.48, 17.2],
@@ -536,6 +541,7 @@ sources.VSS = [
   ["M5", 18.48, 141.4],
   ["M5", 18.48, 146.8],
   ["M5", 18.48, 152.2],
+  ["M5", 23.88, 1.173],
   ["M5", 23.88, 6.4],
   ["M5", 23.88, 11.8],
   ["M5", 23.88, 17.2],
@@ -564,6 +570,7 @@ sources.VSS = [
   ["M5", 23.88, 141.4],
   ["M5", 23.88, 146.8],
   ["M5", 23.88, 152.2],
+  ["M5", 29.28, 1.173],
   ["M5", 29.28, 6.4],
   ["M5", 29.28, 11.8],
   ["M5", 29.28, 17.2],
@@ -592,6 +599,7 @@ sources.VSS = [
   ["M5", 29.28, 141.4],
   ["M5", 29.28, 146.8],
   ["M5", 29.28, 152.2],
+  ["M5", 34.68, 1.173],
   ["M5", 34.68, 6.4],
   ["M5", 34.68, 11.8],
   ["M5", 34.68, 17.2],
@@ -620,6 +628,7 @@ sources.VSS = [
   ["M5", 34.68, 141.4],
   ["M5", 34.68, 146.8],
   ["M5", 34.68, 152.2],
+  ["M5", 40.08, 1.173],
   ["M5", 40.08, 6.4],
   ["M5", 40.08, 11.8],
   ["M5", 40.08, 17.2],
@@ -648,6 +657,7 @@ sources.VSS = [
   ["M5", 40.08, 141.4],
   ["M5", 40.08, 146.8],
   ["M5", 40.08, 152.2],
+  ["M5", 45.48, 1.173],
   ["M5", 45.48, 6.4],
   ["M5", 45.48, 11.8],
   ["M5", 45.48, 17.2],
@@ -676,6 +686,7 @@ sources.VSS = [
   ["M5", 45.48, 141.4],
   ["M5", 45.48, 146.8],
   ["M5", 45.48, 152.2],
+  ["M5", 50.88, 1.173],
   ["M5", 50.88, 6.4],
   ["M5", 50.88, 11.8],
   ["M5", 50.88, 17.2],
@@ -704,6 +715,7 @@ sources.VSS = [
   ["M5", 50.88, 141.4],
   ["M5", 50.88, 146.8],
   ["M5", 50.88, 152.2],
+  ["M5", 56.28, 1.173],
   ["M5", 56.28, 6.4],
   ["M5", 56.28, 11.8],
   ["M5", 56.28, 17.2],
@@ -737,6 +749,7 @@ sources.VSS = [
   ["M5", 59.724, 125.2],
   ["M5", 59.724, 130.6],
   ["M5", 59.724, 136.0],
+  ["M5", 61.68, 1.173],
   ["M5", 61.68, 6.4],
   ["M5", 61.68, 11.8],
   ["M5", 61.68, 17.2],
@@ -765,6 +778,7 @@ sources.VSS = [
   ["M5", 61.68, 141.4],
   ["M5", 61.68, 146.8],
   ["M5", 61.68, 152.2],
+  ["M5", 67.08, 1.173],
   ["M5", 67.08, 6.4],
   ["M5", 67.08, 11.8],
   ["M5", 67.08, 17.2],

@@ -169,7 +169,7 @@ def main():
     parser.add_argument("--layer", required=True)
     parser.add_argument("--instance")
     parser.add_argument("--block-size", nargs=2, type=float)
-    parser.add_argument("--via-prefix", default="via5_6")
+    parser.add_argument("--via-prefix", default="VIA56")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--pad", type=float, default=16.0)
     parser.add_argument("--spread", type=float, default=6.0)

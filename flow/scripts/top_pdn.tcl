@@ -12,9 +12,7 @@ add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top_grid -layer M6 -width $::env(TOP_STACK_WIDTH) -spacing 0.096 \
   -pitch $::env(TOP_STACK_PITCH) -offset 1.0
-# Give M7 the stack pitch too, so that no shard strap lies more than half a pitch of M6 away from
-# an M7 strap
-add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.16 -pitch $::env(TOP_STRAP_PITCH) -offset 2.0
+add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
 # Keep 1 um between the wide M8 and M9 straps, which the spacing table asks of wires over 1 um,
 # and each rail's M9 straps closer than a bump pad is wide, so that every pad meets one of them
 add_pdn_stripe -grid top_grid -layer M8 -width $::env(TOP_ROW_MESH_WIDTH) -spacing 1.0 \
@@ -32,8 +30,13 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name shard_stacks -voltage_domains CORE -macro -cells $::env(TOP_BLOCK)
 add_pdn_stripe -grid shard_stacks -layer M6 -width $::env(TOP_STACK_WIDTH) -spacing 0.096 \
   -pitch $::env(TOP_STACK_PITCH) -offset 1.0
+# Stand the M7 straps over a shard right above its edge straps, which feed the flow-context
+# macro columns, so that their current does not run along M6
+add_pdn_stripe -grid shard_stacks -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 \
+  -offset $::env(TOP_SHARD_STRAP_OFFSET)
 add_pdn_connect -grid shard_stacks -layers {M5 M6}
 add_pdn_connect -grid shard_stacks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid shard_stacks -layers {M7 M8}
 
 # Strap over the FIFO macros and join their M4 rails
 define_pdn_grid -name fifo_grid -voltage_domains CORE -macro -cells fakeregfile_128x64
