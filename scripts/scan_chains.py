@@ -49,7 +49,7 @@ def next_stop(instances, loads, net, blocks):
     # Search through buffers and inverters for the next scan input, nearest first
     frontier = [net]
     seen = {net}
-    for _ in range(8):
+    for _ in range(64):
         following = []
         for current in frontier:
             if current.startswith("scan_out["):
