@@ -5,8 +5,8 @@
 module auriga_sch_scan_tb;
 
   logic        clock;
-  logic [41:0] scan_in;
-  wire  [41:0] scan_out;
+  logic [42:0] scan_in;
+  wire  [42:0] scan_out;
 
   scan_shift #(.CHAINS(43)) driver (
     .clock(clock),
