@@ -202,10 +202,13 @@ or dropped at once. A request and a release of one bound core in the same cycle 
 waiting. A dropped request or release has no other effect. Misses are never passed to a core. The
 core stays waiting and is offered to the shards again.
 
-``core_rel_ready`` of a link is 0 in the cycle after each transfer, and while that link's previous
-release is still waiting for its shard. A transferred release is registered and checked against the
-core's entry in the next cycle, or later while the link's previous release still waits. A release
-that names the core's bound flow then changes the entry and reaches the shard of flow bits [1:0]. Releases from the eight links to one shard are taken round
+Each link has an input register and a holding register for releases. A transferred release is
+registered and checked against the core's entry in the next cycle. A release that fails the check
+is dropped at once. A release that names the core's bound flow changes the entry and moves to the
+holding register when that register is empty, and otherwise waits in the input register, where it
+is checked again in each cycle. From the holding register it reaches the shard of flow bits [1:0].
+``core_rel_ready`` of a link is 0 in the cycle after each transfer and while the input register holds
+a waiting release, so a link holds at most two releases. Releases from the eight links to one shard are taken round
 robin.
 
 Each cycle every shard may take one request. The 64 cores form four groups of 16 (cores 16g to
@@ -216,7 +219,10 @@ contains a class that is parked at that shard (bound with queued events), but on
 such request to that shard is outstanding.
 
 Grants from the four shards to one cluster link are taken round robin into the link's output
-register. A grant gives the core number inside the cluster, the flow number and the event
+stage, an output register and a skid register, so a link holds at most two grants while
+``core_gnt_ready`` is 0. A grant is taken only while the skid register is empty, and the core's
+entry becomes bound in the cycle its grant enters the output stage, which may be before the core
+sees it. A grant gives the core number inside the cluster, the flow number and the event
 descriptor. The core must later release that flow number on ``core_rel``.
 
 Shard operation
@@ -342,8 +348,10 @@ Scheduler reset
 ``sched_rst_n`` is synchronized by two flops in the top, and every shard gets the synchronized reset
 one cycle later. A scheduler reset clears every queue, the core entries, the class sets and the
 quanta to their reset values, and then each shard sweeps its flow contexts to idle (128 cycles).
-Every ready and every valid output of the top and the shards stays 0 from the reset until the sweep
-has ended. Events in flight are lost, and a core must treat the reset as the loss of its binding. A
+Every ready and every valid output of the top stays 0 from the first cycle in which the
+synchronized reset is low until the sweep has ended, and every ready and valid output of a shard
+from the cycle its own reset is low, so no port takes a transfer while the logic behind it is in
+reset. Events in flight are lost, and a core must treat the reset as the loss of its binding. A
 release of a flow granted before the reset is dropped, because the core's entry is idle. A release
 that a core was holding valid when the reset began is taken in the first cycle ``core_rel_ready``
 is 1 again, before the core can be bound anew, and so it is dropped. A core must not offer such a

@@ -47,6 +47,12 @@ module auriga_sch
   logic shard_rst_n;
   logic top_rst_n;
 
+  // Port handshake registers, before the reset mask
+  logic [NUM_LINKS-1:0]     req_port_ready;
+  logic [NUM_LINKS-1:0]     gnt_port_valid;
+  logic [NUM_LINKS-1:0]     rel_port_ready;
+  logic [NUM_NIC_LINKS-1:0] nic_port_ready;
+
   // Shard request ports
   logic [NUM_SHARDS-1:0]                  req_valid;
   logic [NUM_SHARDS-1:0]                  req_ready;
@@ -126,6 +132,15 @@ module auriga_sch
   // shard output from before the shard itself was reset.
   assign top_rst_n = sync_rst_n && shard_rst_n;
 
+  // Close the ports in the first cycle of a reset
+  // The handshake registers clear one edge after the synchronizer output falls, so until then the
+  // synchronizer output masks them. A transfer in that cycle would otherwise be taken by logic that
+  // the same edge clears.
+  assign core_req_ready = req_port_ready & {NUM_LINKS{sync_rst_n}};
+  assign core_gnt_valid = gnt_port_valid & {NUM_LINKS{sync_rst_n}};
+  assign core_rel_ready = rel_port_ready & {NUM_LINKS{sync_rst_n}};
+  assign nic_ready = nic_port_ready & {NUM_NIC_LINKS{sync_rst_n}};
+
   // Wait for every shard to finish its sweep
   logic [NUM_SHARDS-1:0] shard_seen;
   logic                  top_ready;
@@ -146,7 +161,7 @@ module auriga_sch
     .rst_n          (top_rst_n),
     .top_ready      (top_ready),
     .nic_valid      (nic_valid[0]),
-    .nic_ready      (nic_ready[0]),
+    .nic_ready      (nic_port_ready[0]),
     .nic_data       (nic_data[0 +: NIC_BITS]),
     .set_valid      (set_valid[0]),
     .set_valid_next (set_valid_next[0]),
@@ -166,7 +181,7 @@ module auriga_sch
     .rst_n          (top_rst_n),
     .top_ready      (top_ready),
     .nic_valid      (nic_valid[1]),
-    .nic_ready      (nic_ready[1]),
+    .nic_ready      (nic_port_ready[1]),
     .nic_data       (nic_data[NIC_BITS +: NIC_BITS]),
     .set_valid      (set_valid[1]),
     .set_valid_next (set_valid_next[1]),
@@ -217,7 +232,7 @@ module auriga_sch
     .rst_n         (top_rst_n),
     .top_ready     (top_ready),
     .core_req_valid(core_req_valid),
-    .core_req_ready(core_req_ready),
+    .core_req_ready(req_port_ready),
     .core_req_core (core_req_core),
     .class_set     (class_set),
     .req_valid     (req_valid),
@@ -249,7 +264,7 @@ module auriga_sch
     .gnt_core      (gnt_core),
     .gnt_slot      (gnt_slot),
     .gnt_desc      (gnt_desc),
-    .core_gnt_valid(core_gnt_valid),
+    .core_gnt_valid(gnt_port_valid),
     .core_gnt_ready(core_gnt_ready),
     .core_gnt_core (core_gnt_core),
     .core_gnt_flow (core_gnt_flow),
@@ -269,7 +284,7 @@ module auriga_sch
     .rst_n         (top_rst_n),
     .top_ready     (top_ready),
     .core_rel_valid(core_rel_valid),
-    .core_rel_ready(core_rel_ready),
+    .core_rel_ready(rel_port_ready),
     .core_rel_core (core_rel_core),
     .core_rel_flow (core_rel_flow),
     .core_bound    (core_bound),
