@@ -348,8 +348,9 @@ Scheduler reset
 ``sched_rst_n`` is synchronized by two flops in the top, and every shard gets the synchronized reset
 one cycle later. A scheduler reset clears every queue, the core entries, the class sets and the
 quanta to their reset values, and then each shard sweeps its flow contexts to idle (128 cycles).
-Every ready and every valid output of the top stays 0 from the first cycle in which the
-synchronized reset is low until the sweep has ended, and every ready and valid output of a shard
+Every ready and every valid output of the top is 0 from the second rising edge of ``sched_clk``
+after ``sched_rst_n`` falls, the edge at which the synchronized reset goes low, until the sweep has
+ended, and every ready and valid output of a shard
 from the cycle its own reset is low, so no port takes a transfer while the logic behind it is in
 reset. Events in flight are lost, and a core must treat the reset as the loss of its binding. A
 release of a flow granted before the reset is dropped, because the core's entry is idle. A release
