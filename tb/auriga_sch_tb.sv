@@ -117,6 +117,7 @@ module auriga_sch_tb;
   bit judge;
   bit reset_acted;
   int reset_low_cycles;
+  int reset_fall_cycle;
   int reset_release_cycle;
   bit awaiting_ready;
   bit port_seen_ready [18];
@@ -377,6 +378,7 @@ module auriga_sch_tb;
     judge = 0;
     reset_acted = 0;
     reset_low_cycles = 0;
+    reset_fall_cycle = 0;
     reset_release_cycle = 0;
     awaiting_ready = 0;
     ports_seen = 0;
@@ -756,13 +758,28 @@ module auriga_sch_tb;
     end
   endtask
 
+  // Name a watched ready
+  function automatic string port_name(int port);
+    if (port < 8) return $sformatf("core_req_ready[%0d]", port);
+    if (port < 16) return $sformatf("core_rel_ready[%0d]", port - 8);
+    return $sformatf("nic_ready[%0d]", port - 16);
+  endfunction
+
   // Watch outputs through reset until each port is ready
   task automatic watch_reset();
     logic [17:0] readies;
+    logic [17:0] taken;
+    logic [7:0]  grants_taken;
     readies = {nic_ready, core_rel_ready, core_req_ready};
+    taken = readies & {nic_valid, core_rel_valid, core_req_valid};
+    grants_taken = core_gnt_valid & core_gnt_ready;
     if (sched_rst_n !== 1'b1) begin
       reset_low_cycles++;
-      if (reset_low_cycles >= 6 && !reset_acted) begin
+      if (reset_low_cycles == 1) reset_fall_cycle = cycle - 1;
+
+      // Ports close at the second edge after the pin falls. Values are sampled just before each
+      // edge, so the sample at the third edge is the first that must show them closed.
+      if (reset_low_cycles >= 3 && !reset_acted) begin
         reset_acted = 1;
         awaiting_ready = 1;
         ports_seen = 0;
@@ -777,24 +794,36 @@ module auriga_sch_tb;
     end
     if (!awaiting_ready) return;
 
-    // Every ready stays 0 until the sweep has ended
+    // Every ready stays 0 and takes nothing until the sweep has ended
     for (int p = 0; p < 18; p++) begin
       if (!port_seen_ready[p]) begin
-        if (readies[p] === 1'b1 && sched_rst_n === 1'b1) begin
-          if (cycle - reset_release_cycle < SWEEP_CYCLES) begin
-            fail($sformatf("ready %0d rose %0d cycles after reset release, before the %0d-cycle sweep",
-                           p, cycle - reset_release_cycle, SWEEP_CYCLES));
-          end
+        if (readies[p] === 1'b1 && sched_rst_n === 1'b1 && cycle - reset_release_cycle >= SWEEP_CYCLES) begin
           port_seen_ready[p] = 1;
           port_ready_cycle[p] = cycle;
           ports_seen++;
           judge = 1;
+        end else if (taken[p] === 1'b1) begin
+          fail($sformatf("%s took a transfer at edge %0d after sched_rst_n fell (%s), before the sweep ended",
+                         port_name(p), cycle - reset_fall_cycle,
+                         sched_rst_n === 1'b1 ? $sformatf("%0d cycles after release", cycle - reset_release_cycle)
+                                              : "pin still low"));
+        end else if (readies[p] === 1'b1 && sched_rst_n === 1'b1) begin
+          fail($sformatf("%s rose %0d cycles after reset release, before the %0d-cycle sweep",
+                         port_name(p), cycle - reset_release_cycle, SWEEP_CYCLES));
         end else if (readies[p] !== 1'b0) begin
-          fail($sformatf("ready %0d is %b during reset", p, readies[p]));
+          fail($sformatf("%s is %b at edge %0d after sched_rst_n fell", port_name(p), readies[p],
+                         cycle - reset_fall_cycle));
         end
       end
     end
-    if (!judge && core_gnt_valid !== 8'h00) fail($sformatf("core_gnt_valid %b during reset", core_gnt_valid));
+    if (ports_seen == 0 && grants_taken !== 8'h00) begin
+      fail($sformatf("grants taken on links %b at edge %0d after sched_rst_n fell, before the sweep ended",
+                     grants_taken, cycle - reset_fall_cycle));
+    end
+    if (ports_seen == 0 && core_gnt_valid !== 8'h00) begin
+      fail($sformatf("core_gnt_valid %b at edge %0d after sched_rst_n fell", core_gnt_valid,
+                     cycle - reset_fall_cycle));
+    end
     if (ports_seen == 18) begin
       awaiting_ready = 0;
       reset_acted = 0;

@@ -180,10 +180,8 @@
     generate_on = 0;
     clear_model();
 
-    // Offer an access on every link for the first ready cycle
-    repeat (8) @(cycle_done);
-    if (!reset_acted) fail("bench: reset not seen");
-    clear_model();
+    // Offer an access on every link from the second edge of the reset until the first ready cycle
+    @(cycle_done);
     accepted_before = releases_accepted;
     field = (stale_core % 8 + 1) % 8;
     for (int l = 0; l < LINKS; l++) begin
@@ -193,6 +191,8 @@
     end
     send_event(0, generate_flows[3], 100);
     send_event(1, generate_flows[50], 200);
+    repeat (7) @(cycle_done);
+    if (!reset_acted) fail("bench: reset not seen");
     repeat (4) @(cycle_done);
     #(period_ns * real'(rand_range(5, 75)) / 100.0);
     sched_rst_n = 1;
