@@ -877,9 +877,10 @@ def check(args):
     if deviation > 0.001:
         raise Failure("applied power differs from the inputs by %.3f%%" % (100 * deviation))
     for value in solver_w:
-        # The solver prints three digits, so it is held to half of its last digit
+        # The solver prints three digits and cuts rather than rounds them, so it is held to one
+        # unit of its last digit
         digit = 10 ** (int(f"{value:e}".split("e")[1]) - 2)
-        if abs(value - applied[2]) > digit / 2 + 1e-12:
+        if abs(value - applied[2]) > digit + 1e-12:
             raise Failure("solver total %.3g W does not match the applied %.6f W" % (value, applied[2]))
 
     # Read the drop at every cell
