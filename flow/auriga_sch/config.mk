@@ -52,7 +52,7 @@ export TOP_STACK_WIDTH = 0.576
 export TOP_SHARD_STRAP_OFFSET = 2.2
 export TOP_FIFO_STRAP_PITCH = 2.7
 export TOP_MESH_PITCH = 10.8
-export TOP_MESH_WIDTH = 2.0
+export TOP_MESH_WIDTH = 4.0
 
 # Fill M8, which carries no signal, with straps as tight as the spacing table lets them stand,
 # because the FIFO memories in the end caps draw their current along M8 from the nearest bumps

@@ -40,6 +40,12 @@ add_pdn_connect -grid shard_stacks -layers {M7 M8}
 
 # Strap over the FIFO macros and join their M4 rails
 define_pdn_grid -name fifo_grid -voltage_domains CORE -macro -cells fakeregfile_128x64
+# Give them M6 and M7 straps of their own as well, because the end caps lie beyond the last bump
+# column and each FIFO draws its current through the few straps above it
 add_pdn_stripe -grid fifo_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TOP_FIFO_STRAP_PITCH) -offset 1.0
+add_pdn_stripe -grid fifo_grid -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TOP_FIFO_STRAP_PITCH) -offset 0.5
+add_pdn_stripe -grid fifo_grid -layer M7 -width 0.544 -spacing 0.16 -pitch $::env(TOP_FIFO_STRAP_PITCH) -offset 0.5
 add_pdn_connect -grid fifo_grid -layers {M4 M5}
 add_pdn_connect -grid fifo_grid -layers {M5 M6}
+add_pdn_connect -grid fifo_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid fifo_grid -layers {M7 M8}
