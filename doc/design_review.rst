@@ -175,3 +175,56 @@ These cases were found later by reading the plan and the requirements.
      - Top sign-off ``ir`` and the IR sum script at the first full pass
      - open: the top's sign-off now loads each shard with its own run's 71.8 mW, which the case
        predicted, and reads 9.36%, so the sum is 9.98% (``runs/signoff_top_1.rst``)
+
+Third review
+------------
+
+The last register changes of the top (an input register on each release link, a skid register on
+each shard's add port and on each grant link, a ninth ``sched_clk`` scan chain) were reviewed from the
+requirements, the specification and the changed RTL by a reviewer who had no part in them, working
+cases through cycle by cycle with a harness around ``rel_xbar`` and the top bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - Cores 0, 1 and 2 of link 0 release flows of shard 0 while its ``rel_ready`` is 0. The third
+       release is taken while the second still waits for the shard, where the specification said
+       ``core_rel_ready`` stays 0.
+     - Medium
+     - The RTL is kept and the specification now states it: a link holds at most two releases, and
+       a release that fails the owner check is dropped at its first check.
+     - ``auriga_sch`` bench, every run (no run asserts the two-release bound)
+     - closed in the text
+   * - T2
+     - The top scan testbench still declared 42 scan ports for 43 chains, so chain 42 was driven 0 and
+       read as high impedance.
+     - Medium
+     - Ports widened to 43.
+     - Scan shift simulation of the routed top, 43 chains
+     - closed
+   * - T3
+     - A reset in mid-traffic: in the cycle after the synchronized reset falls, ``nic_ready`` and the
+       core readies still hold 1, so a NIC word is taken and then cleared by the same edge. The bench
+       began checking six cycles after the pin fell.
+     - Medium
+     - The synchronizer output masks every ready and ``core_gnt_valid`` at the top's ports. The
+       specification gives the edge from which the ports are closed.
+     - ``auriga_sch`` bench ``+test=reset``, checking from that edge
+     - see the run record
+   * - T4
+     - Two grants for link 0 with ``core_gnt_ready`` 0: the second core is bound while its grant is in
+       the skid register, before it can see it. Also the plan's flop counts and this table lagged
+       the change.
+     - Low
+     - The specification states that a link holds at most two grants and that a core is bound from
+       the cycle its grant enters the link's output stage. Counts updated.
+     - ``auriga_sch`` bench ``+test=backpressure``
+     - closed in the text

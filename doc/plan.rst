@@ -355,13 +355,47 @@ rail. Each bump is modelled as feed points on every M9 strap under its 16 um pad
 spreads its current over the straps beneath it. The top joins each shard's M5 straps through via
 stacks on a fixed pitch, the bus band included, where M6 tracks are reserved for them.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Top straps (width / pitch, um)
+     - Role
+   * - M9
+     - 4.0 / 10.8, vertical
+     - Mesh under the bumps
+   * - M8
+     - 1.7 / 5.4, horizontal
+     - Mesh, carries the end caps' current from the nearest bump columns
+   * - M7
+     - 0.544 / 10.8, vertical
+     - Over each shard, placed within 0.5 um of the shard's edge straps
+   * - M6
+     - 0.576 / 5.4, horizontal
+     - One via stack on every shard strap it crosses (383 VDD and 382 VSS a shard)
+   * - M5
+     - 0.12 / 5.4 in the channels and end caps, 0.12 / 2.7 over the FIFO macros
+     - Joins the rails and the FIFO macros' M4 pins
+   * - M6 and M7 over the FIFO macros
+     - 0.288 and 0.544 / 2.7
+     - Carry each FIFO's current up to M8, because the end caps lie beyond the last bump column
+
+The shards' straps nearest their edges feed the flow-context macro columns, so their current must
+not run along M6 from an M7 strap 5 um away. The top's own M7 straps keep their 10.8 um pitch,
+because M7 at 5.4 um took enough routing from the north part of the shards to cost 100 ps in the
+request crossbar.
+
 The static IR drop limit of 3% per rail is shared between the levels, because their drops add: 2.0%
 for the top, from the bumps to the via stacks on the shard straps and its own cells, and 1.0% for a
 shard, from those via stacks to its cells. The shard's own check takes the via stack positions as its
-feed points, so the run along its M5 straps is counted. The top's check loads each shard with the
-power of the shard's own sign-off run, drawn at its supply pins, so the mesh carries the shards'
-current as well as the top's own. Macros are counted at 3 mW for each 256x64 and 2 mW for each
-128x64: 64 mW of flow context, 24 mW of link store and 8 mW of FIFO, 96 mW in all.
+feed points, so the run along its M5 straps is counted. Macros are counted at 3 mW for each 256x64
+and 2 mW for each 128x64: 64 mW of flow context, 24 mW of link store and 8 mW of FIFO, 96 mW in all.
+
+The sum over both levels is measured on the flattened layout (``scripts/flat_ir.py``): the top's and
+the four shards' cells and supply wiring in one grid, each cell loaded with its own level's sign-off
+power and the rails fed at the bump points. The top's sign-off check also loads each shard with its
+own run's power, but draws that current at one node on each of the shard's supply pins, on the row
+through the shard's centre, so its figure for the top is far above what the flat grid shows.
 
 Test
 ----
@@ -403,12 +437,19 @@ throughput. Synthesis of the full RTL gave:
      - 12
      - 11,742
      - 2,371
-   * - ``auriga_sch``, own logic
+   * - ``auriga_sch``, own logic, first full RTL
      - 12
      - 22,787
      - 5,550
+   * - ``auriga_sch``, own logic, at RTL freeze
+     - 12
+     - 25,652
+     - 6,374
 
-``NUM_CLASSES`` is therefore 12. Even so the shard is about half its estimate, because its state
+``NUM_CLASSES`` is therefore 12. The top grew by 824 flops after its first layout: an input register
+on each release link (120) and a skid register on each shard's add port (264) and on each grant
+link (440), which keep the ports' readies out of deep logic. Its 5,221 ``sched_clk`` scan flops take nine
+chains of at most 600. Even so the shard is about half its estimate, because its state
 lives in the macros and its pipeline registers are few, while the top is about a third above its
 estimate, mostly in the per-core table, the grant path and the 1,152 bus flops. Neither level was
 padded or cut. The shard's outline follows from its real area at 52% utilization, as the

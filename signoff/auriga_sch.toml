@@ -71,126 +71,126 @@ reason = "the scheduler reset is asynchronous at the pin and enters only the two
 # (flow/scripts/power_sources.py)
 [power]
 sources.VDD = [
-  ["M9", 29.68, 10.0],
-  ["M9", 29.68, 16.0],
-  ["M9", 29.68, 22.0],
-  ["M9", 29.68, 60.0],
-  ["M9", 29.68, 66.0],
-  ["M9", 29.68, 72.0],
-  ["M9", 29.68, 110.0],
-  ["M9", 29.68, 116.0],
-  ["M9", 29.68, 122.0],
-  ["M9", 29.68, 160.0],
-  ["M9", 29.68, 166.0],
-  ["M9", 29.68, 172.0],
-  ["M9", 83.68, 10.0],
-  ["M9", 83.68, 16.0],
-  ["M9", 83.68, 22.0],
-  ["M9", 83.68, 60.0],
-  ["M9", 83.68, 66.0],
-  ["M9", 83.68, 72.0],
-  ["M9", 83.68, 110.0],
-  ["M9", 83.68, 116.0],
-  ["M9", 83.68, 122.0],
-  ["M9", 83.68, 160.0],
-  ["M9", 83.68, 166.0],
-  ["M9", 83.68, 172.0],
-  ["M9", 126.88, 10.0],
-  ["M9", 126.88, 16.0],
-  ["M9", 126.88, 22.0],
-  ["M9", 126.88, 60.0],
-  ["M9", 126.88, 66.0],
-  ["M9", 126.88, 72.0],
-  ["M9", 126.88, 110.0],
-  ["M9", 126.88, 116.0],
-  ["M9", 126.88, 122.0],
-  ["M9", 126.88, 160.0],
-  ["M9", 126.88, 166.0],
-  ["M9", 126.88, 172.0],
-  ["M9", 137.68, 10.0],
-  ["M9", 137.68, 16.0],
-  ["M9", 137.68, 22.0],
-  ["M9", 137.68, 60.0],
-  ["M9", 137.68, 66.0],
-  ["M9", 137.68, 72.0],
-  ["M9", 137.68, 110.0],
-  ["M9", 137.68, 116.0],
-  ["M9", 137.68, 122.0],
-  ["M9", 137.68, 160.0],
-  ["M9", 137.68, 166.0],
-  ["M9", 137.68, 172.0],
-  ["M9", 180.88, 10.0],
-  ["M9", 180.88, 16.0],
-  ["M9", 180.88, 22.0],
-  ["M9", 180.88, 60.0],
-  ["M9", 180.88, 66.0],
-  ["M9", 180.88, 72.0],
-  ["M9", 180.88, 110.0],
-  ["M9", 180.88, 116.0],
-  ["M9", 180.88, 122.0],
-  ["M9", 180.88, 160.0],
-  ["M9", 180.88, 166.0],
-  ["M9", 180.88, 172.0],
-  ["M9", 224.08, 10.0],
-  ["M9", 224.08, 16.0],
-  ["M9", 224.08, 22.0],
-  ["M9", 224.08, 60.0],
-  ["M9", 224.08, 66.0],
-  ["M9", 224.08, 72.0],
-  ["M9", 224.08, 110.0],
-  ["M9", 224.08, 116.0],
-  ["M9", 224.08, 122.0],
-  ["M9", 224.08, 160.0],
-  ["M9", 224.08, 166.0],
-  ["M9", 224.08, 172.0],
-  ["M9", 234.88, 10.0],
-  ["M9", 234.88, 16.0],
-  ["M9", 234.88, 22.0],
-  ["M9", 234.88, 60.0],
-  ["M9", 234.88, 66.0],
-  ["M9", 234.88, 72.0],
-  ["M9", 234.88, 110.0],
-  ["M9", 234.88, 116.0],
-  ["M9", 234.88, 122.0],
-  ["M9", 234.88, 160.0],
-  ["M9", 234.88, 166.0],
-  ["M9", 234.88, 172.0],
-  ["M9", 278.08, 10.0],
-  ["M9", 278.08, 16.0],
-  ["M9", 278.08, 22.0],
-  ["M9", 278.08, 60.0],
-  ["M9", 278.08, 66.0],
-  ["M9", 278.08, 72.0],
-  ["M9", 278.08, 110.0],
-  ["M9", 278.08, 116.0],
-  ["M9", 278.08, 122.0],
-  ["M9", 278.08, 160.0],
-  ["M9", 278.08, 166.0],
-  ["M9", 278.08, 172.0],
-  ["M9", 288.88, 10.0],
-  ["M9", 288.88, 16.0],
-  ["M9", 288.88, 22.0],
-  ["M9", 288.88, 60.0],
-  ["M9", 288.88, 66.0],
-  ["M9", 288.88, 72.0],
-  ["M9", 288.88, 110.0],
-  ["M9", 288.88, 116.0],
-  ["M9", 288.88, 122.0],
-  ["M9", 288.88, 160.0],
-  ["M9", 288.88, 166.0],
-  ["M9", 288.88, 172.0],
-  ["M9", 332.08, 10.0],
-  ["M9", 332.08, 16.0],
-  ["M9", 332.08, 22.0],
-  ["M9", 332.08, 60.0],
-  ["M9", 332.08, 66.0],
-  ["M9", 332.08, 72.0],
-  ["M9", 332.08, 110.0],
-  ["M9", 332.08, 116.0],
-  ["M9", 332.08, 122.0],
-  ["M9", 332.08, 160.0],
-  ["M9", 332.08, 166.0],
-  ["M9", 332.08, 172.0],
+  ["M9", 31.68, 10.0],
+  ["M9", 31.68, 16.0],
+  ["M9", 31.68, 22.0],
+  ["M9", 31.68, 60.0],
+  ["M9", 31.68, 66.0],
+  ["M9", 31.68, 72.0],
+  ["M9", 31.68, 110.0],
+  ["M9", 31.68, 116.0],
+  ["M9", 31.68, 122.0],
+  ["M9", 31.68, 160.0],
+  ["M9", 31.68, 166.0],
+  ["M9", 31.68, 172.0],
+  ["M9", 74.88, 10.0],
+  ["M9", 74.88, 16.0],
+  ["M9", 74.88, 22.0],
+  ["M9", 74.88, 60.0],
+  ["M9", 74.88, 66.0],
+  ["M9", 74.88, 72.0],
+  ["M9", 74.88, 110.0],
+  ["M9", 74.88, 116.0],
+  ["M9", 74.88, 122.0],
+  ["M9", 74.88, 160.0],
+  ["M9", 74.88, 166.0],
+  ["M9", 74.88, 172.0],
+  ["M9", 85.68, 10.0],
+  ["M9", 85.68, 16.0],
+  ["M9", 85.68, 22.0],
+  ["M9", 85.68, 60.0],
+  ["M9", 85.68, 66.0],
+  ["M9", 85.68, 72.0],
+  ["M9", 85.68, 110.0],
+  ["M9", 85.68, 116.0],
+  ["M9", 85.68, 122.0],
+  ["M9", 85.68, 160.0],
+  ["M9", 85.68, 166.0],
+  ["M9", 85.68, 172.0],
+  ["M9", 128.88, 10.0],
+  ["M9", 128.88, 16.0],
+  ["M9", 128.88, 22.0],
+  ["M9", 128.88, 60.0],
+  ["M9", 128.88, 66.0],
+  ["M9", 128.88, 72.0],
+  ["M9", 128.88, 110.0],
+  ["M9", 128.88, 116.0],
+  ["M9", 128.88, 122.0],
+  ["M9", 128.88, 160.0],
+  ["M9", 128.88, 166.0],
+  ["M9", 128.88, 172.0],
+  ["M9", 139.68, 10.0],
+  ["M9", 139.68, 16.0],
+  ["M9", 139.68, 22.0],
+  ["M9", 139.68, 60.0],
+  ["M9", 139.68, 66.0],
+  ["M9", 139.68, 72.0],
+  ["M9", 139.68, 110.0],
+  ["M9", 139.68, 116.0],
+  ["M9", 139.68, 122.0],
+  ["M9", 139.68, 160.0],
+  ["M9", 139.68, 166.0],
+  ["M9", 139.68, 172.0],
+  ["M9", 182.88, 10.0],
+  ["M9", 182.88, 16.0],
+  ["M9", 182.88, 22.0],
+  ["M9", 182.88, 60.0],
+  ["M9", 182.88, 66.0],
+  ["M9", 182.88, 72.0],
+  ["M9", 182.88, 110.0],
+  ["M9", 182.88, 116.0],
+  ["M9", 182.88, 122.0],
+  ["M9", 182.88, 160.0],
+  ["M9", 182.88, 166.0],
+  ["M9", 182.88, 172.0],
+  ["M9", 226.08, 10.0],
+  ["M9", 226.08, 16.0],
+  ["M9", 226.08, 22.0],
+  ["M9", 226.08, 60.0],
+  ["M9", 226.08, 66.0],
+  ["M9", 226.08, 72.0],
+  ["M9", 226.08, 110.0],
+  ["M9", 226.08, 116.0],
+  ["M9", 226.08, 122.0],
+  ["M9", 226.08, 160.0],
+  ["M9", 226.08, 166.0],
+  ["M9", 226.08, 172.0],
+  ["M9", 236.88, 10.0],
+  ["M9", 236.88, 16.0],
+  ["M9", 236.88, 22.0],
+  ["M9", 236.88, 60.0],
+  ["M9", 236.88, 66.0],
+  ["M9", 236.88, 72.0],
+  ["M9", 236.88, 110.0],
+  ["M9", 236.88, 116.0],
+  ["M9", 236.88, 122.0],
+  ["M9", 236.88, 160.0],
+  ["M9", 236.88, 166.0],
+  ["M9", 236.88, 172.0],
+  ["M9", 280.08, 10.0],
+  ["M9", 280.08, 16.0],
+  ["M9", 280.08, 22.0],
+  ["M9", 280.08, 60.0],
+  ["M9", 280.08, 66.0],
+  ["M9", 280.08, 72.0],
+  ["M9", 280.08, 110.0],
+  ["M9", 280.08, 116.0],
+  ["M9", 280.08, 122.0],
+  ["M9", 280.08, 160.0],
+  ["M9", 280.08, 166.0],
+  ["M9", 280.08, 172.0],
+  ["M9", 334.08, 10.0],
+  ["M9", 334.08, 16.0],
+  ["M9", 334.08, 22.0],
+  ["M9", 334.08, 60.0],
+  ["M9", 334.08, 66.0],
+  ["M9", 334.08, 72.0],
+  ["M9", 334.08, 110.0],
+  ["M9", 334.08, 116.0],
+  ["M9", 334.08, 122.0],
+  ["M9", 334.08, 160.0],
+  ["M9", 334.08, 166.0],
+  ["M9", 334.08, 172.0],
 ]
 sources.VSS = [
   ["M9", 26.68, 35.0],
