@@ -12,7 +12,7 @@ LEVELS := sch_shard auriga_sch
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 PYTHON ?= python3
-CHECKS ?= lock,design,bench,mutants
+CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: all layout bench early ci-place ci-floorplan equiv-placed signoff
 

@@ -319,6 +319,40 @@ over the shards' middle band, away from the crossbar wiring in the north strip a
 20 um of the shards. Bus flops stand only in channels 1 and 3, which puts about 100 um of wire
 before stage 1 and after stage 2. The outline is fixed at RTL freeze.
 
+RTL freeze
+----------
+
+RTL freeze is declared at commit 7d722db, the last change to ``rtl/``. Its final changes came from the
+first full pass: the release input register, the skid registers of the add ports and the grant
+links (flat timing and the top's sign-off, ``runs/top_route_2.rst``), the ninth scan chain that they
+made necessary, and the reset mask of the top's ports (third review, T3). From freeze on, an RTL
+change needs a reason from a report, a review or a failing test, named in its commit, and coverage
+runs in CI at both levels.
+
+The outline is fixed at freeze, derived as in the floorplan section above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Core area (um2)
+   * - ``auriga_sch``
+     - 364.01 x 181.98 (2.00:1)
+     - 66,243
+     - 361.85 x 179.82
+     - 65,069
+   * - ``sch_shard``
+     - 71.98 x 157.14
+     - 11,311
+     - 69.82 x 154.98 (574 rows)
+     - 10,821
+
+The shard's cells, taps and macros fill 52.44% of its core (5,674 of 10,821 um2). Each sign-off
+configuration holds its die area as a goal, so a larger outline fails sign-off.
+
 Port budgets
 ------------
 
