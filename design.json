@@ -61,10 +61,10 @@
    "+test=reset",
    "+test=reset +seed=2",
    "+test=config,class_sets",
-   "+test=misbehave,hold",
+   "+test=misbehave,hold,hold_order",
    "+test=one_core,skew",
    "+test=rel_req,store",
-   "+test=parked",
+   "+test=parked,link_order",
    "+test=backpressure,drr",
    "+test=drr +seed=2"
   ]

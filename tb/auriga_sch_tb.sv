@@ -214,6 +214,10 @@ module auriga_sch_tb;
   int pbus_checked_in_reset;
   int nic_words [2];
 
+  // Shards of the grants taken on one watched link, in port order
+  int order_link;
+  int order_shards [$];
+
   // Deficit round robin model, per shard
   localparam int DRR_MARGIN = 4;
   localparam int DRR_SETTLE = 16;
@@ -447,6 +451,8 @@ module auriga_sch_tb;
     end
     window_on = 0;
     window_grants = 0;
+    order_link = -1;
+    order_shards.delete();
     pbus_checked = 0;
     pbus_checked_in_reset = 0;
     scan_en = 0;
@@ -630,6 +636,7 @@ module auriga_sch_tb;
     event_t entry;
 
     core = link * 8 + field;
+    if (link == order_link) order_shards.push_back(shard_of(flow));
     if (core_state[core] != ASKED) begin
       fail($sformatf("grant to core %0d (flow %0d, descriptor %h) which had not asked (state %0d, pending %0d)",
                      core, flow, desc, core_state[core], core_pending[core]));
@@ -1204,6 +1211,8 @@ module auriga_sch_tb;
       "store":        test_store();
       "drr":          test_drr();
       "hold":         test_hold();
+      "link_order":   test_link_order();
+      "hold_order":   test_hold_order();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -1178,3 +1178,196 @@
     drain(20000);
   endtask
 
+
+  // Round robin of each cluster link over the four shards' grants
+  task automatic test_link_order();
+    int flows [$];
+    max_cycles = 20000;
+
+    // Core field f takes class f mod 4, whose flows live at shard f mod 4 alone. Classes 4 to 11
+    // stay in every set so that no class-set write is dropped.
+    for (int c = 0; c < CORES; c++) send_class_set(c % 2, c, (12'(1) << (c % 4)) | 12'hff0);
+    for (int s = 0; s < 4; s++) pick_flows(s, 2 * LINKS, flows);
+    foreach (flows[i]) send_flow_class(i % 2, flows[i], i / (2 * LINKS));
+    wait_sent(2000, "link order setup");
+    wait_cycles(50);
+    if (class_sets_applied != CORES) fail($sformatf("bench: %0d of %0d class sets applied", class_sets_applied, CORES));
+
+    for (int link = 0; link < LINKS; link++) begin
+      int remaining [4];
+      int start;
+      string order;
+
+      // Stall the link while each shard queues two grants for it
+      gnt_ready_percent[link] = 0;
+      for (int s = 0; s < 4; s++) begin
+        send_event(s % 2, flows[2 * LINKS * s + 2 * link], 1);
+        send_event(s % 2, flows[2 * LINKS * s + 2 * link + 1], 1);
+      end
+      wait_sent(500, "link order events");
+      for (int field = 0; field < 8; field++) begin
+        core_manual[8 * link + field] = 1;
+        queue_request(8 * link + field);
+      end
+      start = cycle;
+      for (int field = 0; field < 8; field++) begin
+        while (core_state[8 * link + field] != ASKED) begin
+          @(cycle_done);
+          if (cycle - start > 200) fail($sformatf("bench: requests on link %0d not taken", link));
+        end
+      end
+      wait_cycles(150);
+
+      // Open the link and record the shards in the order their grants leave
+      order_shards.delete();
+      order_link = link;
+      gnt_ready_percent[link] = 100;
+      for (int field = 0; field < 8; field++) wait_bound(8 * link + field, 300, "link order");
+      order_link = -1;
+      order = "";
+      foreach (order_shards[i]) order = {order, $sformatf(" %0d", order_shards[i])};
+      $display("link order: link %0d took shards%s", link, order);
+
+      // Two grants fill the output stage before the stall, and all the rest wait at the queue
+      // heads, so each later grant must come from the first waiting shard after the previous one.
+      for (int s = 0; s < 4; s++) remaining[s] = 2;
+      foreach (order_shards[i]) remaining[order_shards[i]]--;
+      for (int s = 0; s < 4; s++) begin
+        if (remaining[s] != 0) fail($sformatf("link %0d took %0d grants from shard %0d, not 2", link, 2 - remaining[s], s));
+      end
+      for (int s = 0; s < 4; s++) remaining[s] = 2;
+      foreach (order_shards[i]) begin
+        if (i >= 2) begin
+          int expected;
+          expected = -1;
+          for (int step = 1; step <= 4 && expected < 0; step++) begin
+            if (remaining[(order_shards[i - 1] + step) % 4] > 0) expected = (order_shards[i - 1] + step) % 4;
+          end
+          if (order_shards[i] != expected) begin
+            fail($sformatf("link %0d took a grant from shard %0d after shard %0d, but shard %0d was the next one waiting",
+                           link, order_shards[i], order_shards[i - 1], expected));
+          end
+        end
+        remaining[order_shards[i]]--;
+      end
+
+      // Let the cores go
+      for (int field = 0; field < 8; field++) release_core(8 * link + field);
+      wait_unbound(300);
+    end
+
+    // Restore the class sets before the drain
+    for (int c = 0; c < CORES; c++) send_class_set(c % 2, c, ALL_CLASSES);
+    wait_sent(1000, "link order");
+    wait_cycles(40);
+    drain(3000);
+  endtask
+
+  // Class pick for a request in the hold register, with two of its classes ready when it is
+  // served. Each round starts from reset, so those classes have deficits of 0 and the pick is a
+  // refill, and the stall grants leave the pointer at their class.
+  task automatic hold_order_round(int shard, int stall_class, int first_class, int second_class, int expected);
+    int link;
+    int holder;
+    int asker;
+    int flows [$];
+    int parked_flow;
+    int first_flow;
+    int start;
+    int granted_class;
+    logic [11:0] asker_set;
+    link = 2 * shard;
+    holder = 8 * (link + 1);
+    asker = holder + 1;
+    pick_flows(shard, 34, flows);
+    parked_flow = flows[0];
+    first_flow = flows[9];
+    asker_set = (12'(1) << first_class) | (12'(1) << second_class) | 12'h080;
+
+    // Stall cores take the stall class, the holder parks class 7
+    for (int field = 0; field < 8; field++) send_class_set(0, 8 * link + field, 12'(1) << stall_class);
+    send_class_set(0, holder, 12'h080);
+    send_class_set(0, asker, asker_set);
+    send_flow_class(1, parked_flow, 7);
+    for (int i = 1; i < 9; i++) send_flow_class(1, flows[i], stall_class);
+    send_flow_class(1, first_flow, first_class);
+    for (int i = 10; i < 34; i++) send_flow_class(i % 2, flows[i], second_class);
+    wait_sent(1000, "hold order setup");
+    wait_cycles(40);
+    if (class_sets_applied != 10) fail($sformatf("bench: %0d of 10 class sets applied", class_sets_applied));
+
+    // Park class 7 at the shard
+    core_manual[holder] = 1;
+    queue_request(holder);
+    send_event(0, parked_flow, 1);
+    wait_bound(holder, 300, "hold order parking");
+    if (core_flow[holder] != parked_flow) fail("bench: holder took another flow");
+    send_event(0, parked_flow, 1);
+    send_event(0, parked_flow, 1);
+    wait_sent(300, "hold order parking");
+    wait_cycles(30);
+
+    // Stall the link and start filling the shard's grant path towards it
+    gnt_ready_percent[link] = 0;
+    for (int i = 1; i < 9; i++) send_event(0, flows[i], 1);
+    wait_sent(300, "hold order stall");
+    wait_cycles(20);
+    for (int field = 0; field < 4; field++) begin
+      core_manual[8 * link + field] = 1;
+      queue_request(8 * link + field);
+    end
+    wait_cycles(80);
+
+    // The asker meets only the parked class and goes to the hold register. The next grants fill
+    // the path, so the shard's dequeue slot stops before the hold register times out.
+    core_manual[asker] = 1;
+    queue_request(asker);
+    start = cycle;
+    while (core_state[asker] != ASKED) begin
+      @(cycle_done);
+      if (cycle - start > 50) fail("bench: asker's request not taken");
+    end
+    wait_cycles(15);
+    for (int field = 4; field < 8; field++) begin
+      core_manual[8 * link + field] = 1;
+      queue_request(8 * link + field);
+    end
+    wait_cycles(100);
+    if (core_state[asker] != ASKED) fail("bench: asker served before its classes were ready");
+
+    // Both classes join while the slot waits. Flows of the second class keep joining in every
+    // add slot, so one joins in the frame that serves the hold register.
+    send_event(1, first_flow, 1);
+    for (int i = 10; i < 34; i++) send_event(1, flows[i], 1);
+    wait_cycles(30);
+    gnt_ready_percent[link] = 100;
+    wait_bound(asker, 300, "hold order");
+    granted_class = (core_flow[asker] == first_flow) ? first_class : second_class;
+    $display("hold order: shard %0d, pointer at class %0d, classes %0d and %0d ready, held core %0d granted flow %0d of class %0d",
+             shard, stall_class, first_class, second_class, asker, core_flow[asker], granted_class);
+    if (granted_class != expected) begin
+      fail($sformatf("shard %0d served its held request from class %0d; with the pointer at class %0d the refill picks class %0d",
+                     shard, granted_class, stall_class, expected));
+    end
+
+    // Restore the class sets before the drain
+    for (int field = 0; field < 8; field++) send_class_set(0, 8 * link + field, ALL_CLASSES);
+    send_class_set(0, holder, ALL_CLASSES);
+    send_class_set(0, asker, ALL_CLASSES);
+    wait_sent(500, "hold order");
+    wait_cycles(40);
+    drain(5000);
+  endtask
+
+  task automatic test_hold_order();
+    max_cycles = 20000;
+    for (int shard = 0; shard < 4; shard++) begin
+      // Search from class 2 past class 3 to class 5, ahead of class 1 after the wrap
+      if (shard > 0) start_run();
+      hold_order_round(shard, 2, 1, 5, 5);
+
+      // Class 2 joins in the serving frame but comes after class 1
+      start_run();
+      hold_order_round(shard, 0, 1, 2, 1);
+    end
+  endtask
