@@ -121,8 +121,9 @@ First review
      - Medium
      - A two-entry queue a shard and one output register a link in ``gnt_xbar``. North strip 14 um.
      - Top placement of the trial netlist, with the strip's utilization and global-route overflow
-     - closed for routing: no gcell edge short of tracks and 0 router violations
-       (``runs/top_route_1.rst``); the strip's own utilization was not measured
+     - closed for routing: no gcell edge short of tracks and 0 router violations, also with the
+       440 flops of the grant skid registers (``runs/top_route_2.rst``, run 8); the strip's own
+       utilization was not measured
 
 Second review
 -------------
@@ -172,9 +173,9 @@ These cases were found later by reading the plan and the requirements.
      - Medium
      - The top's check loads each shard with the power of its own sign-off run at its supply pins,
        and a script adds the two levels' drops against 3%.
-     - Top sign-off ``ir`` and the IR sum script at the first full pass
-     - open: the top's sign-off now loads each shard with its own run's 71.8 mW, which the case
-       predicted, and reads 9.36%, so the sum is 9.98% (``runs/signoff_top_1.rst``)
+     - Top sign-off ``ir``, the flat drop check over both levels and the target script
+     - closed: the flat drop of the top and its four shards, each cell with its own level's power,
+       reads 1.65% (VDD) and 1.76% (VSS) at worst, against 3% (``runs/flat_ir_2.rst``)
 
 Third review
 ------------
