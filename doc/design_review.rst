@@ -112,9 +112,11 @@ First review
        at 1.6 W/mm2, above the top's 2.0% share.
      - Medium
      - Each bump feeds every M9 strap under its 16 um pad. The split stays 2.0% and 1.0%.
-     - Top and shard sign-off ``ir`` at the first full pass
-     - open: with the shards' load the top reads 9.36% (VDD) and 8.54% (VSS) inside ``u_shard2``
-       (``runs/signoff_top_1.rst``)
+     - Top and shard sign-off ``ir``, and the flat drop check over both levels
+     - closed by the flat check: the top's own cells read 1.65% (VDD) and 1.76% (VSS) at the end-cap
+       FIFOs with every shard loaded (``runs/flat_ir_2.rst``), the shard 0.62%. The top's sign-off
+       reads 6.92% because it draws each shard's power at one row of its pins, and is listed as a
+       fault of the command in ``signoff/pending``
    * - R12
      - Two-entry skids on all 32 grant paths are 3,520 flops, and the 10 um north strip is about 67%
        full before buffers, with about 470 wires crossing it.

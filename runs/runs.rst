@@ -142,6 +142,56 @@ paths into the memories are estimates.
      - 0
      - 5,464
      - 79.95%
+   * - `top_route_2 <top_route_2.rst>`_ run 2
+     - auriga_sch
+     - GDS
+     - -9.7
+     - -122.5
+     - +10.0
+     - 0
+     - 0
+     - 5,743
+     - n/a
+   * - `top_route_2 <top_route_2.rst>`_ run 5
+     - auriga_sch
+     - GDS
+     - +19.1
+     - 0
+     - +10.8
+     - 0
+     - 22
+     - 6,022
+     - n/a
+   * - `top_route_2 <top_route_2.rst>`_ run 7
+     - auriga_sch
+     - GDS, sign-off
+     - +58.7
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 6,052
+     - 80.86%
+   * - `signoff_top_2 <signoff_top_2.rst>`_ (``top_route_2`` run 8)
+     - auriga_sch
+     - GDS, sign-off
+     - +38.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 6,004
+     - 80.78%
+   * - `signoff_top_2 <signoff_top_2.rst>`_
+     - sch_shard
+     - GDS, sign-off
+     - +34.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 1,958
+     - 52.44%
 
 The routed rows are the published layouts with sign-off's figures: the shard passes sign-off,
 and the top fails it on setup from the core ports, two memory clock edges and a 2.5% drop (its
@@ -157,3 +207,9 @@ and the checks that stop placement, with their failing inputs, in
 
 The top's whole sign-off with the shards' own power loaded, and its verdict, are in
 `signoff_top_1 <signoff_top_1.rst>`_.
+
+The layouts after the port-register changes are in `top_route_2 <top_route_2.rst>`_, the flat
+drop runs in `flat_ir_1 <flat_ir_1.rst>`_ and `flat_ir_2 <flat_ir_2.rst>`_, the whole sign-off of
+both levels at RTL freeze in `signoff_top_2 <signoff_top_2.rst>`_ and the project's own checks at
+freeze in `own_checks_2 <own_checks_2.rst>`_. The rows of runs 2 and 5 carry the layout's final
+report, the others sign-off's figures.

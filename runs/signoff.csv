@@ -1,18 +1,18 @@
 name,figure,value
-auriga_sch,bench_mevents_per_s,1190.5
-auriga_sch,cell_area_um2,5464.47
+auriga_sch,bench_mevents_per_s,1190.6
+auriga_sch,cell_area_um2,6003.52
 auriga_sch,core_area_um2,65068.6
 auriga_sch,die_area_um2,66243.3
 auriga_sch,excepted_endpoints,4
 auriga_sch,exceptions,3
-auriga_sch,hold_slack_ns,0.002701
+auriga_sch,hold_slack_ns,0.008292
 auriga_sch,max_delays_ns,1.1198
 auriga_sch,period_ns,1.1198
-auriga_sch,power_mw,340.639
-auriga_sch,setup_slack_ns,-0.02312
-auriga_sch,synth_cells,22614
-auriga_sch,timed_endpoints,25754
-auriga_sch,wire_length_um,803925
+auriga_sch,power_mw,342.225
+auriga_sch,setup_slack_ns,0.038697
+auriga_sch,synth_cells,25644
+auriga_sch,timed_endpoints,29052
+auriga_sch,wire_length_um,873186
 sch_shard,bench_mevents_per_s,297.67
 sch_shard,bench_release_to_grant_cycles,8
 sch_shard,cell_area_um2,1957.99
@@ -22,7 +22,7 @@ sch_shard,excepted_endpoints,0
 sch_shard,exceptions,1
 sch_shard,hold_slack_ns,0.007639
 sch_shard,period_ns,1.1198
-sch_shard,power_mw,71.7456
+sch_shard,power_mw,71.7521
 sch_shard,setup_slack_ns,0.034796
 sch_shard,synth_cells,11732
 sch_shard,timed_endpoints,11678
