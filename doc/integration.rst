@@ -96,6 +96,10 @@ clocks.
 Power
 -----
 
-The block carries its own mesh on M8 and M9 and expects bumps over it on a 50 um array for each
-rail. The static IR drop inside the block is at most 2.0% from the bumps to the shards and 1.0%
-inside each shard, 3% of the supply in all.
+The block carries its own mesh on M8 and M9 (4 um M9 straps on a 10.8 um pitch for each rail) and
+expects bumps over it on a 50 um array for each rail, VDD from (32, 16) um and VSS from (32, 41) um
+of the block's origin, each pad 16 um wide. The static IR drop inside the block is at most 2.0% from
+the bumps to the shards and 1.0% inside each shard, 3% of the supply in all. At the workload's
+342 mW the flat drop of the whole block reads 1.76% at worst, at the end-cap FIFO memories, which
+lie beyond the last bump column (``runs/flat_ir_2.rst``). A bump array placed otherwise must be
+checked again with ``make flat-ir``.
