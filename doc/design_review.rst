@@ -220,8 +220,8 @@ cases through cycle by cycle with a harness around ``rel_xbar`` and the top benc
      - Medium
      - The synchronizer output masks every ready and ``core_gnt_valid`` at the top's ports. The
        specification gives the edge from which the ports are closed.
-     - ``auriga_sch`` bench ``+test=reset``, checking from that edge
-     - see the run record
+     - ``auriga_sch`` bench ``+test=reset`` and every run's opening reset, checking from that edge
+     - closed: the bench passes, and failed 7 of 16 items on the RTL before the mask
    * - T4
      - Two grants for link 0 with ``core_gnt_ready`` 0: the second core is bound while its grant is in
        the skid register, before it can see it. Also the plan's flop counts and this table lagged
