@@ -1,7 +1,7 @@
 # Top level limits
 kind = "block"
 kit = "asap7"
-cells = 34000                   # ceiling, twice the planned 17,000 of the top's own logic
+cells = 34000                   # ceiling for the top's own logic, planned at about 25,600
 
 [limits]
 ir_drop_pct = 2.0               # top share of the 3% per rail
@@ -70,3 +70,15 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_mevents_per_s"
 min = 1190.0
+
+# Outline fixed at RTL freeze: 364.01 x 181.98 um, about 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 66200.0
+max = 66250.0
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1

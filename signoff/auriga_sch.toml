@@ -31,11 +31,6 @@ modes = ["shift"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 
-# Outline fixed at RTL freeze: 364.01 x 181.98 um, see the plan, RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 66243.3
-
 [[mode]]
 name = "func"
 sdc = ["constraints/auriga_sch_func.sdc"]

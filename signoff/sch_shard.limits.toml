@@ -1,7 +1,7 @@
 # Shard partition limits
 kind = "block"
 kit = "asap7"
-cells = 48000                   # ceiling, twice the planned 24,000
+cells = 24000                   # ceiling, twice the planned 12,000 at twelve classes
 
 [limits]
 ir_drop_pct = 1.0               # shard share of the 3% per rail
@@ -35,3 +35,9 @@ min = 297.5
 [[goal]]
 figure = "bench_release_to_grant_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: 71.98 x 157.14 um
+[[goal]]
+figure = "die_area_um2"
+min = 11300.0
+max = 11315.0

@@ -14,11 +14,6 @@ output_ns = [0.0, 0.616]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# Outline fixed at RTL freeze: 71.98 x 157.14 um, see the plan, RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 11311.3
-
 [[mode]]
 name = "func"
 sdc = ["constraints/sch_shard_func.sdc"]
