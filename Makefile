@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tools/own_checks.mk
+include scripts/rebank.mk
 
 LEVELS := sch_shard auriga_sch
 SIGNOFF ?= signoff
@@ -84,22 +85,45 @@ ci:
 	test $$failed -eq 0
 
 # Collect the hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist,
-# parasitics and constraints. The top's own abstract is written here, one corner a session.
+# parasitics of each sign-off corner and stand-alone constraints of each mode, then check them
+# against sign-off. The top's own abstract is written here, one corner a session.
 HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_JOBS ?= 4
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-check
 handoff: layout
 	$(MAKE) handoff-views
+	$(MAKE) handoff-check
 
+# Parasitics and constraints come from the sign-off run, so stop before anything is written without it
 handoff-views:
+	@for level in $(LEVELS); do \
+	  test -f build/signoff/$$level/report.json || { echo "handoff: no sign-off run of $$level, run make signoff first"; exit 1; }; \
+	done
 	$(call layout_views,auriga_sch)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  echo "handoff: $$level"; \
-	  cp build/layout/$$level/final/$$level.gds build/layout/$$level/final/$$level.v $(HANDOFF)/ || exit 1; \
-	  cp build/layout_work/$$level/results/asap7/$$level/base/6_final.spef $(HANDOFF)/$$level.spef || exit 1; \
-	  cp build/layout/$$level/$$level.lef $(HANDOFF)/ || exit 1; \
+	  cp build/layout/$$level/final/$$level.v build/layout/$$level/$$level.lef $(HANDOFF)/ || exit 1; \
 	  for view in slow typical fast; do cp build/layout/$$level/$${level}_$$view.lib $(HANDOFF)/ || exit 1; done; \
-	  cp constraints/$${level}_*.sdc $(HANDOFF)/ || exit 1; \
+	done
+	cp build/layout/sch_shard/final/sch_shard.gds $(HANDOFF)/
+	$(KLAYOUT_PYTHON) scripts/handoff_gds.py --top build/layout/auriga_sch/final/auriga_sch.gds \
+	    --block sch_shard build/layout/sch_shard/final/sch_shard.gds --out $(HANDOFF)/auriga_sch.gds
+	for level in $(LEVELS); do \
+	  $(PYTHON) scripts/handoff_sdc.py --level $$level --out $(HANDOFF) --work $(HANDOFF_WORK)/$$level \
+	      --jobs $(HANDOFF_JOBS) || exit 1; \
 	done
 	ls -l $(HANDOFF)
+
+# Time every level, mode and corner on the hand-off views alone, then show that a dropped port
+# budget fails
+handoff-check:
+	status=0; \
+	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --work build/handoff_check --jobs $(HANDOFF_JOBS) || status=1; \
+	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --work build/handoff_check \
+	    --case tests/cases/handoff_missing_budget.sed || status=1; \
+	exit $$status
