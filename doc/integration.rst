@@ -11,37 +11,69 @@ names the run it comes from: a layout run, the sign-off of both levels at RTL fr
 Views
 -----
 
-``make handoff`` builds the views of both levels from a clean checkout. Note that the design is not
-yet signed off at the top (see the README), so these views are those of the last layout run.
+``make handoff`` builds the views of both levels into ``build/handoff/`` from a clean checkout,
+after ``make signoff``, whose parasitics and slacks it takes. It stops when the sign-off run is
+missing or was made on other layouts. Views are built, never committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Top
-     - Shard
-   * - GDS
-     - ``build/handoff/auriga_sch.gds``
-     - ``build/handoff/sch_shard.gds``
+     - Path
+     - Made by
+   * - GDS, shard
+     - ``sch_shard.gds``
+     - the shard's final layout stage
+   * - GDS, top, with the four shards merged in
+     - ``auriga_sch.gds``
+     - the top's final layout stage; ``scripts/handoff_gds.py`` checks the merge
    * - LEF abstract
-     - ``build/handoff/auriga_sch.lef``
-     - ``build/handoff/sch_shard.lef``
-   * - Liberty, one a corner
-     - ``build/handoff/auriga_sch_{slow,typical,fast}.lib``
-     - ``build/handoff/sch_shard_{slow,typical,fast}.lib``
-   * - Netlist
-     - ``build/handoff/auriga_sch.v``
-     - ``build/handoff/sch_shard.v``
-   * - Parasitics (the kit has one set of extraction rules)
-     - ``build/handoff/auriga_sch.spef``
-     - ``build/handoff/sch_shard.spef``
-   * - Constraints, by mode
-     - ``build/handoff/auriga_sch_{func,shift,common}.sdc``
-     - ``build/handoff/sch_shard_{func,shift,common}.sdc``
+     - ``sch_shard.lef``, ``auriga_sch.lef``
+     - the shard's final layout stage; ``make handoff-views`` for the top
+   * - Gate-level netlist
+     - ``sch_shard.v``, ``auriga_sch.v``
+     - each level's final layout stage
+   * - Parasitics, each sign-off corner
+     - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
+     - ``make signoff``, copied by ``make handoff-views``
+   * - Liberty, slow, typical and fast
+     - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - one session a corner, from constraints without the port drivers; the shard's in its final
+       stage, the top's in ``make handoff-views``
+   * - Constraints, each mode
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - ``scripts/handoff_sdc.py`` in ``make handoff-views``
+   * - Check of the constraints against sign-off
+     - ``build/handoff_check/``
+     - ``scripts/handoff_check.py`` in ``make handoff-check``
+
+The kit has one set of extraction rules, so the three parasitic files of a level are the same.
+
+The project's constraints count the port budgets from the mean clock arrival at the port registers,
+which a helper of the sign-off installation finds in the layout. The hand-off constraints stand
+alone: the generator times the final layout one corner at a time, as sign-off does, and writes
+every port budget against a named register clock pin. ``-max`` delays count from the late arrival at
+one register and ``-min`` delays from the early arrival at another, each chosen as the register
+nearest the sign-off reference at every corner (within 0.704 ps).
+
+``make handoff-check`` reads each level's hand-off views alone in a fresh timer session for every
+mode and sign-off corner, and compares the worst setup and hold slack with the sign-off run's. Every
+one of the twelve sessions was within 1 ps on the layouts of ``signoff_top_2``, and the check failed
+as required on a copy of the shard's constraints with one port budget taken out. Time the block as
+sign-off does:
+
+- Load a copy of the kit's sequential Liberty with the ``when`` condition of the clock gate's
+  clock-to-output arc removed (``scripts/handoff_liberty.py`` writes it). With the kit's own file,
+  the timer passes no edge through a clock gate whose enable is held, and the registers behind it
+  go untimed.
+- Turn on recovery, removal and clock-gating checks, which are timer settings, not constraints.
+- Load the ``fakeram_256x64`` Liberty at the top as well, since the top's constraints derate it for
+  flat timing of the whole block.
 
 The kit set-up script (``flow/kit_setup.sh``) copies the ASAP7 platform into the build folder and
-deletes the withdrawn ``fakeram_256x128`` views. Use the same copy for your own flow, so that no
-256x128 instance can enter the chip. :doc:`rebank` lists every memory macro.
+deletes the withdrawn ``fakeram_256x128`` views. Run it as ``make kit`` before your own flow, and
+use the same copy, so that no 256x128 instance can enter the chip. :doc:`rebank` lists every memory
+macro.
 
 Outline and pins
 ----------------
