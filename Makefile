@@ -12,6 +12,7 @@ include scripts/rebank.mk
 LEVELS := sch_shard auriga_sch
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -61,9 +62,10 @@ equiv-placed:
 	$(MAKE) equiv-sch_shard NETLIST=build/layout/sch_shard/placed.v
 
 # Build both levels, run the whole sign-off on each, one at a time, and the project's own checks
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 signoff: layout
-	$(SIGNOFF) run signoff/sch_shard.toml -j 8
-	$(SIGNOFF) run signoff/auriga_sch.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/sch_shard.toml -j 8 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/auriga_sch.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 # Every check of a landing, step by step, going on after a failure so that each result is printed
