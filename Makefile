@@ -8,6 +8,7 @@ include flow/flow.mk
 include model/model.mk
 include tools/own_checks.mk
 include scripts/rebank.mk
+include tests/formal/formal.mk
 
 LEVELS := sch_shard auriga_sch
 SIGNOFF ?= signoff
