@@ -177,7 +177,9 @@ These cases were found later by reading the plan and the requirements.
        and a script adds the two levels' drops against 3%.
      - Top sign-off ``ir``, the flat drop check over both levels and the target script
      - closed: the flat drop of the top and its four shards, each cell with its own level's power,
-       reads 1.65% (VDD) and 1.76% (VSS) at worst, against 3% (``runs/flat_ir_2.rst``)
+       reads 1.65% (VDD) and 1.76% (VSS) at worst, against 3% (``runs/flat_ir_2.rst``). With the
+       shard's supply pins given where the top's via stacks land, the top's own check loads each
+       shard there and reads 1.36% (VDD) and 1.45% (VSS) against 2.0% (``runs/top_ir_1.rst``)
 
 Third review
 ------------

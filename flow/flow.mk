@@ -106,7 +106,8 @@ layout_previous_final = route
 layout_scripts_cts = cts_prepare.tcl cts_repair.tcl stage_report.tcl read_constraints.tcl
 layout_scripts_grt = stage_report.tcl grt_repair.tcl
 layout_scripts_route = route_gate.tcl route_eco.tcl
-layout_scripts_final = final_report.tcl stage_report.tcl gds_pins.py route_image.tcl write_abstract.tcl layer_rc.tcl
+layout_scripts_final = final_report.tcl stage_report.tcl gds_pins.py route_image.tcl write_abstract.tcl layer_rc.tcl \
+    abstract_pins.py
 layout_route_scripts = $(addprefix $(LAYOUT_SCRIPTS)/,$(sort $(filter-out read_constraints.tcl, \
     $(foreach stage,$(layout_stages),$(layout_scripts_$(stage))))))
 
@@ -128,6 +129,7 @@ layout_stage_stamp = python3 $(LAYOUT_SCRIPTS)/stamp.py $(3) --name $(1)-$(2) --
     $(if $(filter final,$(2)),$(layout_gds_inputs_$(1))) \
     --text "$$($(OPENROAD_EXE) -version 2>&1 | tail -1)" --text "threads $(LAYOUT_THREADS)"
 layout_gds_inputs_auriga_sch = $(LAYOUT_OUT)/sch_shard/final/sch_shard.gds
+layout_gds_inputs_sch_shard = $(LAYOUT_ROOT)/signoff/sch_shard.toml
 
 # Run a stage unless its stamp shows the same inputs, or LAYOUT_FORCE is set
 layout_stage = \
@@ -176,6 +178,7 @@ layout-final-%:
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd input=$(call layout_results,$*)/6_final.gds \
 	    -rd output=$(LAYOUT_OUT)/$*/final/$*.gds -r $(LAYOUT_SCRIPTS)/gds_pins.py
 	$(if $(filter sch_shard,$*),$(call layout_views,$*))
+	$(if $(filter sch_shard,$*),$(call layout_supply_pins,$*))
 	cd $(LAYOUT_OUT)/$* && QT_QPA_PLATFORM=offscreen LAYOUT_OUT=$(LAYOUT_OUT)/$* LAYOUT_LEVEL=$* \
 	    LAYOUT_IMAGE=$(LAYOUT_ROOT)/doc/images/$*_route.png \
 	    $(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_SCRIPTS)/route_image.tcl
@@ -192,6 +195,15 @@ define layout_views
 	$(call layout_flow,$(1),run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/write_abstract.tcl CORNERS= \
 	    RUN_LOG_NAME_STEM=abstract_fast LAYOUT_OUT=$(LAYOUT_OUT)/$(1) CORNER=BC ABSTRACT_VIEW=fast \
 	    LAYOUT_CONSTRAINTS=$(call layout_sdc,$(1)))
+endef
+
+# Give the block's supply pins as the lands of the top's via stacks, so that the top's drop check
+# loads the block where the top feeds it. The lands are the feed points of the block's own drop
+# check, and are as tall as the top's M6 stack straps (TOP_STACK_WIDTH).
+layout_stack_land = 0.576
+define layout_supply_pins
+	python3 $(LAYOUT_SCRIPTS)/abstract_pins.py --lef $(LAYOUT_OUT)/$(1)/$(1).lef \
+	    --toml $(LAYOUT_ROOT)/signoff/$(1).toml --layer M5 --land $(layout_stack_land)
 endef
 
 clean-layout:

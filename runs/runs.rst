@@ -213,3 +213,7 @@ drop runs in `flat_ir_1 <flat_ir_1.rst>`_ and `flat_ir_2 <flat_ir_2.rst>`_, the 
 both levels at RTL freeze in `signoff_top_2 <signoff_top_2.rst>`_ and the project's own checks at
 freeze in `own_checks_2 <own_checks_2.rst>`_. The rows of runs 2 and 5 carry the layout's final
 report, the others sign-off's figures.
+
+The top's drop check with the shard's supply pins given at the top's via stacks, which brought it
+from 6.92% to 1.45% on the same layout, is in `top_ir_1 <top_ir_1.rst>`_, and the proofs of the
+shard bench's surviving mutants in `mutants_1 <mutants_1.rst>`_.
