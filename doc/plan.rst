@@ -480,11 +480,18 @@ throughput. Synthesis of the full RTL gave:
      - 25,652
      - 6,374
 
-``NUM_CLASSES`` is therefore 12. The top grew by 824 flops after its first layout: an input register
-on each release link (120) and a skid register on each shard's add port (264) and on each grant
-link (440), which keep the ports' readies out of deep logic. Its 5,221 ``sched_clk`` scan flops take nine
-chains of at most 600. Even so the shard is about half its estimate, because its state
-lives in the macros and its pipeline registers are few, while the top is about a third above its
-estimate, mostly in the per-core table, the grant path and the 1,152 bus flops. Neither level was
-padded or cut. The shard's outline follows from its real area at 52% utilization, as the
+``NUM_CLASSES`` is therefore 12, the size nearest 24,000 a shard. The top grew by 824 flops after
+its first layout: an input register on each release link (120) and a skid register on each shard's
+add port (264) and on each grant link (440), which keep the ports' readies out of deep logic. Its
+5,221 ``sched_clk`` scan flops take nine chains of at most 600.
+
+The planned sizes are therefore corrected to about 12,000 cells a shard and 25,600 for the top's own
+logic, about 73,600 over all levels, against the first estimate of 113,000. The shard is about half
+its estimate at twelve classes because its large state is in the macros: the 64 kbit flow context
+and the 32 kbit link store. What remains in flops is the pipeline, the three input queues, the
+512-bit free map and the per-class lists, deficits and quanta, 2,371 flops in all. The classes are
+the only part that scales, and six more of them add only 2,481 cells (9,261 at six, 11,742 at
+twelve), so no class count within the permitted 6 to 12 comes near 24,000. The top is about a third
+above its estimate, mostly in the per-core table, the grant path and the 1,152 bus flops. Neither
+level was padded or cut. The shard's outline follows from its real area at 52% utilization, as the
 floorplan section derives.
