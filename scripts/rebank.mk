@@ -2,7 +2,7 @@
 
 REBANK_RUN ?= signoff_top_2
 REBANK_WORK ?= build/rebank
-REBANK_CASES := $(wildcard tests/cases/rebank_*.case)
+REBANK_CASES := $(wildcard tests/cases/rebank_*.spoil)
 
 .PHONY: rebank rebank-check rebank-negative
 
@@ -16,7 +16,7 @@ rebank-check:
 
 # Run the script on spoilt layout copies, each of which it must reject
 rebank-negative:
-	@test -n "$(REBANK_CASES)" || { echo "rebank-negative: no tests/cases/rebank_*.case"; exit 1; }
+	@test -n "$(REBANK_CASES)" || { echo "rebank-negative: no tests/cases/rebank_*.spoil"; exit 1; }
 	@status=0; \
 	for case in $(REBANK_CASES); do \
 	  $(or $(PYTHON),python3) scripts/rebank.py --run $(REBANK_RUN) --case $$case --work $(REBANK_WORK) || status=1; \
