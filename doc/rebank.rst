@@ -21,9 +21,9 @@ specification sets). Every shard copy has the power of the shard's own run.
 .. rebank rows begin, written by scripts/rebank.py
 
 These rows come from the shard layout 8c59a4414632 and the top layout 9de4780758cb (the first 12
-digits of their SHA-256) and from the power of sign-off run ``signoff_top_2`` (shard PASS, top
-OPEN), on the workload test=workload in mode func at corner TT. Every shard is placed N, so a shard
-macro lies at its shard's position plus its own and keeps its own orientation. For example,
+digits of their SHA-256) and from the power of sign-off run ``signoff_3`` (shard PASS, top PASS), on
+the workload test=workload in mode func at corner TT. Every shard is placed N, so a shard macro lies
+at its shard's position plus its own and keeps its own orientation. For example,
 ``u_ctx.u_bank0_lo.u_macro`` of ``u_shard2`` lies at (189.000, 116.064) um in the top and faces FN.
 
 .. list-table:: Inside each shard

@@ -217,3 +217,6 @@ report, the others sign-off's figures.
 The top's drop check with the shard's supply pins given at the top's via stacks, which brought it
 from 6.92% to 1.45% on the same layout, is in `top_ir_1 <top_ir_1.rst>`_, and the proofs of the
 shard bench's surviving mutants in `mutants_1 <mutants_1.rst>`_.
+
+The clean sign-off run of both levels for release 1.0, with both verdicts, the project's own checks
+and the layout pictures, is in `signoff_3 <signoff_3.rst>`_.

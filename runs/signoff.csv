@@ -7,6 +7,7 @@ auriga_sch,excepted_endpoints,4
 auriga_sch,exceptions,3
 auriga_sch,hold_slack_ns,0.008292
 auriga_sch,max_delays_ns,1.1198
+auriga_sch,outline_aspect,2.0003
 auriga_sch,period_ns,1.1198
 auriga_sch,power_mw,342.225
 auriga_sch,setup_slack_ns,0.038697

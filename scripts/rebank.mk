@@ -1,6 +1,6 @@
 # Rebank record
 
-REBANK_RUN ?= signoff_top_2
+REBANK_RUN ?= signoff_3
 REBANK_WORK ?= build/rebank
 REBANK_CASES := $(wildcard tests/cases/rebank_*.spoil)
 
