@@ -113,10 +113,11 @@ First review
      - Medium
      - Each bump feeds every M9 strap under its 16 um pad. The split stays 2.0% and 1.0%.
      - Top and shard sign-off ``ir``, and the flat drop check over both levels
-     - closed by the flat check: the top's own cells read 1.65% (VDD) and 1.76% (VSS) at the end-cap
-       FIFOs with every shard loaded (``runs/flat_ir_2.rst``), the shard 0.62%. The top's sign-off
-       reads 6.92% because it draws each shard's power at one row of its pins, and is listed as a
-       fault of the command in ``signoff/pending``
+     - closed: the top's sign-off reads 1.36% (VDD) and 1.45% (VSS) at the end-cap FIFOs with every
+       shard loaded at the via stacks, the shard 0.62%, and the flat check 1.65% and 1.76% over both
+       levels (``runs/signoff_3.rst``). Before the shard's supply pins were given at the via stacks,
+       the top's sign-off drew each shard at one row of its pins and read 6.92%
+       (``runs/top_ir_1.rst``)
    * - R12
      - Two-entry skids on all 32 grant paths are 3,520 flops, and the 10 um north strip is about 67%
        full before buffers, with about 470 wires crossing it.
