@@ -4,9 +4,9 @@ Integration notes
 Auriga-SCH is delivered as one hard block, ``auriga_sch``, with four copies of the hardened
 partition ``sch_shard`` inside it. You place it as a macro and connect it as described here. The
 port behaviour is in :doc:`interface` and the implementation in :doc:`plan`. Each measured figure
-names the run it comes from: a layout run, the sign-off of both levels at RTL freeze
-(``signoff_top_2``), the project's own checks at freeze (``own_checks_2``) or the flat drop check
-(``flat_ir_2``).
+names the run it comes from: a layout run, or the clean sign-off run of both levels for release
+1.0 (``signoff_3``), which also ran the project's own checks and the flat drop check on the same
+layouts.
 
 Views
 -----
@@ -58,7 +58,7 @@ nearest the sign-off reference at every corner (within 0.704 ps).
 
 ``make handoff-check`` reads each level's hand-off views alone in a fresh timer session for every
 mode and sign-off corner, and compares the worst setup and hold slack with the sign-off run's. Every
-one of the twelve sessions was within 1 ps on the layouts of ``signoff_top_2``, and the check failed
+one of the twelve sessions was within 1 ps in the release run (``release_1_0``), and the check failed
 as required on a copy of the shard's constraints with one port budget taken out. Time the block as
 sign-off does:
 
@@ -134,7 +134,7 @@ Clocks
      - Functional period
      - Shift period
      - Uncertainty, setup / hold
-     - Mean arrival at the port registers, SS (``signoff_top_2``)
+     - Mean arrival at the port registers, SS (``signoff_3``)
    * - ``sched_clk``
      - All but the bus
      - 1.1198 ns (893 MHz)
@@ -151,7 +151,7 @@ Clocks
 The two clocks are asynchronous, and no signal crosses between them, so you need no synchronizer
 outside the block. The constraints declare no clock group, so that a path added between the clocks
 by mistake would be timed and fail. The top's sign-off finds no unlisted crossing and one listed
-one, the reset input (``signoff_top_2``).
+one, the reset input (``signoff_3``).
 
 Reset
 -----
@@ -169,7 +169,7 @@ running through a scheduler reset.
 The pin is timed to the first synchronizer flop with a maximum delay of one functional period
 (1,119.8 ps) and no hold requirement, and has +1,065.3 ps of slack at SS (top layout run 8, final
 report, ``top_route_2``). The reset simulation holds ``sched_rst_n`` low for 16 cycles and passes on
-the RTL and the synthesized netlists (``own_checks_2``). A shorter reset was not simulated.
+the RTL and the synthesized netlists (``signoff_3``). A shorter reset was not simulated.
 
 Port timing
 -----------
@@ -224,9 +224,9 @@ port has a minimum delay of 0.
      -
 
 The top's sign-off meets setup with +38.7 ps (``core_rel_valid[3]``) and hold with +8.3 ps at FF
-(``pbus_in[575]``) (``signoff_top_2``). Flat timing across the hierarchy counts the budgets from
+(``pbus_in[575]``) (``signoff_3``). Flat timing across the hierarchy counts the budgets from
 the mean arrival over every register, the shards' included, and reads setup +31.3 ps at SS and hold
-+2.9 ps at FF (``own_checks_2``).
++2.9 ps at FF (``signoff_3``).
 
 Pass-through bus
 ----------------
@@ -273,8 +273,8 @@ Shift at 100 MHz on both clocks. The chain order is in the scan report of each l
 The kit's scan flops have only an inverting output, so a chain of an odd number of flops delivers
 the complement of the data shifted in. The lengths are those of the scan reports of top layout run
 8 and the routed shard, and the scan shift simulation shifted every one of the 43 chains with these
-lengths and polarities (``own_checks_2``). Flat timing in shift mode reads setup +1,066.1 ps at SS
-and hold +2.9 ps at FF (``own_checks_2``).
+lengths and polarities (``signoff_3``). Flat timing in shift mode reads setup +1,066.1 ps at SS
+and hold +2.9 ps at FF (``signoff_3``).
 
 Power
 -----
@@ -311,31 +311,31 @@ shard straps and the top's own cells, and 1.0% inside a shard.
    * - Power, shard
      -
      - 71.75 mW
-     - ``signoff_top_2``
+     - ``signoff_3``
    * - Power, whole block
      -
      - 342.2 mW, of which 287.0 mW in the four shards and 27.85 mW in the four FIFO macros
-     - ``signoff_top_2``
+     - ``signoff_3``
    * - Drop inside the shard, its own check
      - 1.0%
      - 0.62% (VDD), 0.58% (VSS)
-     - ``signoff_top_2``
+     - ``signoff_3``
    * - Drop over both levels, flat, every cell
      - 3%
      - 1.647% (VDD), 1.755% (VSS), at the end-cap FIFO macros
-     - ``flat_ir_2``, layout run 8
+     - ``signoff_3``
    * - Drop at the top's own cells, flat
      - 2.0%
      - 1.647% (VDD), 1.755% (VSS)
-     - ``flat_ir_2``, layout run 8
+     - ``signoff_3``
    * - Drop in the worst shard copy, flat
      -
      - 1.580% (VDD, ``u_shard3``), 1.590% (VSS, ``u_shard1``)
-     - ``flat_ir_2``, layout run 8
+     - ``signoff_3``
    * - Drop, the top's sign-off check
      - 2.0%
-     - 6.92% (VDD), 6.62% (VSS), open (see below)
-     - ``signoff_top_2``
+     - 1.36% (VDD), 1.45% (VSS), at the end-cap FIFO macros
+     - ``signoff_3``
 
 The worst drop lies at the end-cap FIFO macros, beyond the last bump column. A bump array placed
 otherwise must be checked again with ``make flat-ir``.
@@ -360,19 +360,17 @@ Open items
    * - Item
      - Figure
      - Run
-   * - Top sign-off
-     - SIGNOFF OPEN, 28 checks passed, the static drop open
-     - ``signoff_top_2``
-   * - The top's sign-off drop check
-     - 6.92% (VDD, at ``u_shard3``) and 6.62% (VSS, at ``u_shard1``), limit 2.0%. The check draws
-       each shard's 71.8 mW at one row of the shard's supply pins and stands on the pending list as
-       a fault of the sign-off command. The flat drop check stands in, at 1.647% and 1.755%.
-     - ``signoff_top_2``, ``flat_ir_2``
    * - Mutants that survive the shard testbench
-     - 3 of 30 in the whole draw and 1 of 20 in the control draw: the reset of an add queue entry,
-       the write enable of link store bank 1 held at 1, bit 18 of a refilled deficit, and a context
-       read enable held at 1. They were read as equivalent at the ports, and no proof was run.
-     - ``signoff_top_2``
+     - 3 of 30 in the whole draw and 1 of 20 in the control draw. Three (the reset of an add queue
+       entry, bit 18 of a refilled deficit, a context read enable held at 1) are proved equivalent
+       at the shard's ports. Mutant 13, the write enable of link store bank 1 held at 1, is not
+       proved and stays listed.
+     - ``signoff_3``, ``mutants_1``
+   * - Minimum period in the shard's slow timing view
+     - 1.119796 ns against the 1.1198 ns period, so the top's min-period item passes by 0.005 ps.
+       The shard meets setup inside with +34.8 ps at that period, but the view leaves you no
+       margin.
+     - ``signoff_3``
    * - Memory timing and power
      - Estimates, from typical views only
      - all runs
