@@ -90,5 +90,5 @@ set_output_delay {*}$bus_outside -min 0 $bus_scan_out
 # sched_clk period replaces the clock's requirement and keeps the pin buffer and wire short, and hold
 # is left out because an input that can change at any time cannot meet it.
 set_input_delay -clock sched_clk 0 [get_ports sched_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports sched_rst_n] 1119.8
+set_max_delay -ignore_clock_latency -from [get_ports sched_rst_n] $sched_func_period
 set_false_path -hold -from [get_ports sched_rst_n]

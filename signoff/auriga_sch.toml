@@ -1,10 +1,8 @@
-include = "signoff/auriga_sch.limits.toml"
-design = "design.json"
+include = ["signoff/auriga_sch.limits.toml", "signoff/grades/auriga_sch_$grade.toml"]
 
-[files]
-synth = "build/synth/auriga_sch.v"
-def = "build/layout/auriga_sch/final/auriga_sch.def"
-gds = "build/layout/auriga_sch/final/auriga_sch.gds"
+# Speed grade of sched_clk: 893 MHz, or 950 MHz with -D grade=950
+[vars]
+grade = "893"
 
 # Scan ports, both modes: the tester's side of the chains takes 450 ps
 [[timing.port]]
@@ -34,10 +32,12 @@ output_ns = [0.0, 0.450]
 [[mode]]
 name = "func"
 sdc = ["constraints/auriga_sch_func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/auriga_sch_shift.sdc"]
+vars = { GRADE = "$grade" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -46,14 +46,6 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "sch_shard"
-lef = "build/layout/sch_shard/sch_shard.lef"
-gds = "build/layout/sch_shard/final/sch_shard.gds"
-lib = { slow = "build/layout/sch_shard/sch_shard_slow.lib", typical = "build/layout/sch_shard/sch_shard_typical.lib", fast = "build/layout/sch_shard/sch_shard_fast.lib" }
-# The shard's own sign-off gives its power at this level and its verdict to the levels check
-report = "build/signoff/sch_shard/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,26 +1,18 @@
-include = "signoff/sch_shard.limits.toml"
-design = "designs/sch_shard.json"
+include = ["signoff/sch_shard.limits.toml", "signoff/grades/sch_shard_$grade.toml"]
 
-[files]
-synth = "build/synth/sch_shard.v"
-def = "build/layout/sch_shard/final/sch_shard.def"
-gds = "build/layout/sch_shard/final/sch_shard.gds"
-
-# Every shard port meets a top register: 55% of the period outside, 45% inside
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.616]
-output_ns = [0.0, 0.616]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
+# Speed grade of sched_clk: 893 MHz, or 950 MHz with -D grade=950
+[vars]
+grade = "893"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/sch_shard_func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/sch_shard_shift.sdc"]
+vars = { GRADE = "$grade" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,0 +1,15 @@
+# Shard at 893 MHz, release 1.0's grade
+design = "designs/sch_shard.json"
+
+[files]
+synth = "build/synth/sch_shard.v"
+def = "build/layout/sch_shard/final/sch_shard.def"
+gds = "build/layout/sch_shard/final/sch_shard.gds"
+
+# Every shard port meets a top register: 55% of the period outside, 45% inside
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.616]
+output_ns = [0.0, 0.616]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

@@ -1,0 +1,21 @@
+# Shard at 950 MHz
+name = "sch_shard-950"
+design = "designs/sch_shard-950.json"
+
+[files]
+synth = "build/grade950/synth/sch_shard.v"
+def = "build/grade950/layout/sch_shard/final/sch_shard.def"
+gds = "build/grade950/layout/sch_shard/final/sch_shard.gds"
+
+# Every shard port meets a top register
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.579]
+output_ns = [0.0, 0.579]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# A quarter of 1,266 M events/s
+[[goal]]
+figure = "bench_mevents_per_s"
+min = 316.5
