@@ -33,9 +33,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 source /opt/signoff/sdc.tcl
 set sched_outside [at_mean_arrival sched_clk]
 
-# Every port meets a top register, flop to flop. The top side takes 55% of the functional period
-# (616 ps) for its register, the wire across the channel and its pin buffer, and the shard keeps 45%
-# (504 ps, 470 ps after uncertainty). The same figures hold in shift.
+# Every port meets a top register, flop to flop. The top side takes 616 ps at either grade for its
+# register, the wire across the channel and its pin buffer, because none of these shrinks with the
+# period. The shard keeps the rest, 504 ps at 893 MHz and 436.6 ps at 950 MHz (470 and 402.6 ps
+# after uncertainty). The same figures hold in shift.
 set shard_inputs [delete_from_list [all_inputs -no_clocks] [get_ports scan_en]]
 set_input_delay {*}$sched_outside -max 616 $shard_inputs
 set_input_delay {*}$sched_outside -min 0 $shard_inputs

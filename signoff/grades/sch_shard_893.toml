@@ -6,7 +6,7 @@ synth = "build/synth/sch_shard.v"
 def = "build/layout/sch_shard/final/sch_shard.def"
 gds = "build/layout/sch_shard/final/sch_shard.gds"
 
-# Every shard port meets a top register: 55% of the period outside, 45% inside
+# Every shard port meets a top register: 616 ps outside, 504 ps inside
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.616]

@@ -7,11 +7,11 @@ synth = "build/grade950/synth/sch_shard.v"
 def = "build/grade950/layout/sch_shard/final/sch_shard.def"
 gds = "build/grade950/layout/sch_shard/final/sch_shard.gds"
 
-# Every shard port meets a top register
+# Every shard port meets a top register: the top side keeps its 616 ps, the shard 436.6 ps
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.579]
-output_ns = [0.0, 0.579]
+input_ns = [0.0, 0.616]
+output_ns = [0.0, 0.616]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
