@@ -8,6 +8,10 @@ import os
 import re
 import sys
 
+# Build folder and sign-off name suffix of the speed grade, as make sets them
+BUILD = os.environ.get("BUILD_DIR", "build")
+SUFFIX = os.environ.get("GRADE_SUFFIX", "")
+
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAP)")
 TAP = re.compile(r"^TAPCELL")
 SHARDS = ["u_shard0", "u_shard1", "u_shard2", "u_shard3"]
@@ -160,17 +164,17 @@ def figure(figures, name, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=".")
-    parser.add_argument("--shard-def", default="build/layout/sch_shard/final/sch_shard.def")
-    parser.add_argument("--top-def", default="build/layout/auriga_sch/final/auriga_sch.def")
-    parser.add_argument("--flat-ir", default="build/flat_ir/flat_ir.json")
+    parser.add_argument("--shard-def", default=BUILD + "/layout/sch_shard/final/sch_shard.def")
+    parser.add_argument("--top-def", default=BUILD + "/layout/auriga_sch/final/auriga_sch.def")
+    parser.add_argument("--flat-ir", default=BUILD + "/flat_ir/flat_ir.json")
     parser.add_argument("--shard-report", nargs="+",
-                        default=["build/signoff/sch_shard/report.json", "build/route/so_shard/report.json"])
+                        default=["build/signoff/sch_shard%s/report.json" % SUFFIX, BUILD + "/route/so_shard/report.json"])
     parser.add_argument("--top-report", nargs="+",
-                        default=["build/signoff/auriga_sch/report.json", "build/route/so_top/report.json"])
+                        default=["build/signoff/auriga_sch%s/report.json" % SUFFIX, BUILD + "/route/so_top/report.json"])
     args = parser.parse_args()
     os.chdir(args.root)
 
-    lefs = glob.glob("build/kit/asap7/lef/*.lef") + ["build/layout/sch_shard/sch_shard.lef"]
+    lefs = glob.glob("build/kit/asap7/lef/*.lef") + [BUILD + "/layout/sch_shard/sch_shard.lef"]
     rows = []
 
     # Judge one target: a check returns (figure text, passed) or raises Missing

@@ -39,6 +39,10 @@ ORIENTS = {
 }
 MAX_THREADS = 4
 
+# Build folder and sign-off name suffix of the speed grade, as make sets them
+BUILD = os.environ.get("BUILD_DIR", "build")
+SUFFIX = os.environ.get("GRADE_SUFFIX", "")
+
 
 class Failure(Exception):
     pass
@@ -389,9 +393,11 @@ def read_config(path):
     with open(need_file(path, "sign-off configuration"), "rb") as handle:
         config = tomllib.load(handle)
     limits = {}
-    if config.get("include"):
-        with open(need_file(path_of(config["include"]), "limits file"), "rb") as handle:
-            limits = tomllib.load(handle)
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        if name.endswith(".limits.toml"):
+            with open(need_file(path_of(name), "limits file"), "rb") as handle:
+                limits = tomllib.load(handle)
     return config, limits
 
 
@@ -945,15 +951,15 @@ def check(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of the top flattened with its shards")
-    parser.add_argument("--top-def", default="build/layout/auriga_sch/final/auriga_sch.def")
-    parser.add_argument("--shard-def", default="build/layout/sch_shard/final/sch_shard.def")
+    parser.add_argument("--top-def", default=BUILD + "/layout/auriga_sch/final/auriga_sch.def")
+    parser.add_argument("--shard-def", default=BUILD + "/layout/sch_shard/final/sch_shard.def")
     parser.add_argument("--kit", default="build/kit/asap7")
     parser.add_argument("--tech-lef", default="lef/asap7_tech_1x_201209.lef", help="inside the kit folder")
     parser.add_argument("--top-config", default="signoff/auriga_sch.toml")
     parser.add_argument("--shard-config", default="signoff/sch_shard.toml")
-    parser.add_argument("--top-power", default="build/signoff/auriga_sch/power/instances.tsv")
-    parser.add_argument("--shard-power", default="build/signoff/sch_shard/power/instances.tsv")
-    parser.add_argument("--out", default="build/flat_ir")
+    parser.add_argument("--top-power", default="build/signoff/auriga_sch%s/power/instances.tsv" % SUFFIX)
+    parser.add_argument("--shard-power", default="build/signoff/sch_shard%s/power/instances.tsv" % SUFFIX)
+    parser.add_argument("--out", default=BUILD + "/flat_ir")
     parser.add_argument("--volts", type=float, default=0.7, help="supply at the typical corner")
     parser.add_argument("--limit-pct", type=float, default=3.0, help="drop over both levels")
     parser.add_argument("--threads", type=int, default=MAX_THREADS)

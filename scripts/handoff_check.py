@@ -52,7 +52,7 @@ def annotation(path):
 
 
 def signoff_figures(level):
-    report = setup.ROOT / "build" / "signoff" / level / "report.json"
+    report = setup.signoff_folder(level) / "report.json"
     if not report.is_file():
         raise setup.SetupError(f"no sign-off report {report}")
     return json.loads(report.read_text()).get("figures", {})
@@ -136,7 +136,7 @@ def jobs_for(level, handoff, work, sdc_override=None, only=None):
             row = {"level": level, "mode": mode, "corner": corner}
             signed_setup, signed_hold, problem = signoff_slacks(level, mode, corner)
             row.update(signoff_setup=signed_setup, signoff_hold=signed_hold)
-            effective = setup.ROOT / "build" / "signoff" / level / "timing" / mode / corner / "effective.sdc"
+            effective = setup.signoff_folder(level) / "timing" / mode / corner / "effective.sdc"
             absent = [str(path) for path in views + [effective] if not Path(path).is_file()]
             if absent or problem:
                 missing = [f"missing {', '.join(absent)}"] if absent else []
@@ -193,8 +193,8 @@ def shown(value, style=".6f"):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--handoff", type=Path, default=setup.ROOT / "build" / "handoff")
-    parser.add_argument("--work", type=Path, default=setup.ROOT / "build" / "handoff_check")
+    parser.add_argument("--handoff", type=Path, default=setup.ROOT / setup.BUILD_DIR / "handoff")
+    parser.add_argument("--work", type=Path, default=setup.ROOT / setup.BUILD_DIR / "handoff_check")
     parser.add_argument("--levels", nargs="+", default=LEVELS)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--tolerance-ps", type=float, default=1.0)

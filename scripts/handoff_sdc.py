@@ -131,7 +131,7 @@ def main():
     config = setup.load_config(level)
     modes = setup.modes(config)
     lefs, kit_dir = setup.kit_lefs(level)
-    definition = setup.ROOT / "build" / "layout" / level / "final" / f"{level}.def"
+    definition = setup.ROOT / setup.BUILD_DIR / "layout" / level / "final" / f"{level}.def"
     if not definition.is_file():
         raise setup.SetupError(f"no final layout {definition}")
     libs = {}
@@ -143,7 +143,7 @@ def main():
 
     # Hand over sign-off's parasitics of each corner
     for corner, _ in setup.corners(config):
-        spef = setup.ROOT / "build" / "signoff" / level / "parasitics" / f"{corner}.spef"
+        spef = setup.signoff_folder(level) / "parasitics" / f"{corner}.spef"
         if not spef.is_file():
             raise setup.SetupError(f"no sign-off parasitics {spef}: run make signoff first")
         shutil.copyfile(spef, args.out / f"{level}_{corner}.spef")
@@ -155,7 +155,7 @@ def main():
         if len(sdcs) != 1:
             raise setup.SetupError(f"mode {mode} reads {len(sdcs)} SDC files; one is expected")
         for corner, role in corners:
-            spef = setup.ROOT / "build" / "signoff" / level / "parasitics" / f"{corner}.spef"
+            spef = setup.signoff_folder(level) / "parasitics" / f"{corner}.spef"
             jobs.append({"out": work / f"{mode}_{corner}", "env": {
                 "HANDOFF_OUT": work / f"{mode}_{corner}", "HANDOFF_CORNER": corner, "HANDOFF_ROLE": role,
                 "HANDOFF_MODE": mode, "HANDOFF_LIBS": libs[corner], "HANDOFF_LEFS": lefs, "HANDOFF_DEF": definition,

@@ -3,12 +3,17 @@
 import hashlib
 import json
 import os
+import string
 import subprocess
 import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+
+# Build folder and sign-off name suffix of the speed grade, as make sets them
+BUILD_DIR = os.environ.get("BUILD_DIR", "build")
+GRADE_SUFFIX = os.environ.get("GRADE_SUFFIX", "")
 
 # Sign-off's corners where a configuration lists none, from the Corners section of its block help
 KIT_CORNERS = {"asap7": [("SS", "slow"), ("TT", "typical"), ("FF", "fast")]}
@@ -20,14 +25,17 @@ class SetupError(Exception):
 
 
 def load_config(level):
-    """The level's sign-off configuration with its included files merged."""
+    """The level's sign-off configuration with its included files merged, at the grade that GRADE names."""
     path = ROOT / "signoff" / f"{level}.toml"
     if not path.is_file():
         raise SetupError(f"no sign-off configuration {path}")
     config = tomllib.loads(path.read_text())
+    variables = config.get("vars", {})
+    if "grade" in variables and os.environ.get("GRADE"):
+        variables["grade"] = os.environ["GRADE"]
     included = config.pop("include", [])
     for name in [included] if isinstance(included, str) else included:
-        part = tomllib.loads((ROOT / name).read_text())
+        part = tomllib.loads((ROOT / expand(name, variables)).read_text())
         for key, value in part.items():
             if isinstance(value, list) and isinstance(config.get(key), list):
                 config[key] = config[key] + value
@@ -35,7 +43,23 @@ def load_config(level):
                 config[key] = {**value, **config[key]}
             else:
                 config.setdefault(key, value)
-    return config
+    return expand(config, variables)
+
+
+def expand(value, variables):
+    """A configuration value with its $name entries of [vars] filled in."""
+    if isinstance(value, str):
+        return string.Template(value).safe_substitute(variables)
+    if isinstance(value, list):
+        return [expand(item, variables) for item in value]
+    if isinstance(value, dict):
+        return {key: expand(item, variables) for key, item in value.items()}
+    return value
+
+
+def signoff_folder(level):
+    """Sign-off's default report folder of a level at the speed grade."""
+    return ROOT / "build" / "signoff" / f"{level}{GRADE_SUFFIX}"
 
 
 def role_of(name):
@@ -95,7 +119,7 @@ def flow_variables(level, names):
     """Values of the layout flow's variables for a level, as the flow computes them."""
     command = ["make", "--no-print-directory", "-f", str(FLOW_HOME / "Makefile"),
                f"DESIGN_CONFIG={ROOT / 'flow' / level / 'config.mk'}",
-               f"WORK_HOME={ROOT / 'build' / 'layout_work' / level}"] + [f"print-{name}" for name in names]
+               f"WORK_HOME={ROOT / BUILD_DIR / 'layout_work' / level}"] + [f"print-{name}" for name in names]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     values = {}
     for line in result.stdout.splitlines():
@@ -139,12 +163,12 @@ def gate_copies(libs, folder):
 
 def signoff_current(level):
     """Fail unless the level's sign-off run was made on the present layout, views and constraints."""
-    report = ROOT / "build" / "signoff" / level / "report.json"
+    report = signoff_folder(level) / "report.json"
     if not report.is_file():
         raise SetupError(f"no sign-off run of {level} ({report}): run make signoff first")
     inputs = json.loads(report.read_text()).get("inputs", {})
-    judged = [name for name in inputs if name.startswith(("build/layout/", "constraints/"))]
-    if f"build/layout/{level}/final/{level}.def" not in judged:
+    judged = [name for name in inputs if name.startswith((f"{BUILD_DIR}/layout/", "constraints/"))]
+    if f"{BUILD_DIR}/layout/{level}/final/{level}.def" not in judged:
         raise SetupError(f"the sign-off run of {level} names no final layout among its inputs")
     for name in judged:
         path = ROOT / name

@@ -6,12 +6,16 @@ import hashlib
 import json
 import os
 import re
+import string
 import subprocess
 import sys
 import textwrap
 import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+# Build folder and sign-off name suffix of the speed grade, as make sets them
+BUILD = os.environ.get("BUILD_DIR", "build")
+SUFFIX = os.environ.get("GRADE_SUFFIX", "")
 BEGIN = ".. rebank rows begin, written by scripts/rebank.py"
 END = ".. rebank rows end"
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -219,17 +223,23 @@ def placed(level, path, units, die, macros, expected):
 # Power reading
 
 def read_allowance(config_path):
-    # Macro power that sign-off adds to each instance, from the configuration and its includes
+    # Macro power that sign-off adds to each instance, from the configuration and its includes at
+    # the speed grade that GRADE names
     allowance = {}
     pending = [config_path]
+    variables = {}
     while pending:
         path = path_of(pending.pop())
         with open(need_file(path, "sign-off configuration"), "rb") as handle:
             config = tomllib.load(handle)
+        variables = config.get("vars", {}) | variables
+        if os.environ.get("GRADE"):
+            variables["grade"] = os.environ["GRADE"]
         for cell, milliwatts in config.get("power", {}).get("macro_mw", {}).items():
             allowance[cell] = allowance.get(cell, 0.0) + float(milliwatts)
-        if config.get("include"):
-            pending.append(config["include"])
+        included = config.get("include", [])
+        for name in [included] if isinstance(included, str) else included:
+            pending.append(string.Template(name).safe_substitute(variables))
     return allowance
 
 
@@ -486,13 +496,13 @@ def main():
     parser.add_argument("--doc", default="doc/rebank.rst")
     parser.add_argument("--check", action="store_true", help="compare the rows, write nothing")
     parser.add_argument("--case", help="a failing case from tests/cases, run on a spoilt copy")
-    parser.add_argument("--work", default="build/rebank", help="folder for the case's copies")
-    parser.add_argument("--shard-def", default="build/layout/sch_shard/final/sch_shard.def")
-    parser.add_argument("--top-def", default="build/layout/auriga_sch/final/auriga_sch.def")
-    parser.add_argument("--shard-power", default="build/signoff/sch_shard/power/instances.tsv")
-    parser.add_argument("--top-power", default="build/signoff/auriga_sch/power/instances.tsv")
-    parser.add_argument("--shard-report", default="build/signoff/sch_shard/report.json")
-    parser.add_argument("--top-report", default="build/signoff/auriga_sch/report.json")
+    parser.add_argument("--work", default=BUILD + "/rebank", help="folder for the case's copies")
+    parser.add_argument("--shard-def", default=BUILD + "/layout/sch_shard/final/sch_shard.def")
+    parser.add_argument("--top-def", default=BUILD + "/layout/auriga_sch/final/auriga_sch.def")
+    parser.add_argument("--shard-power", default="build/signoff/sch_shard%s/power/instances.tsv" % SUFFIX)
+    parser.add_argument("--top-power", default="build/signoff/auriga_sch%s/power/instances.tsv" % SUFFIX)
+    parser.add_argument("--shard-report", default="build/signoff/sch_shard%s/report.json" % SUFFIX)
+    parser.add_argument("--top-report", default="build/signoff/auriga_sch%s/report.json" % SUFFIX)
     parser.add_argument("--shard-config", default="signoff/sch_shard.toml")
     parser.add_argument("--top-config", default="signoff/auriga_sch.toml")
     args = parser.parse_args()
