@@ -3,6 +3,23 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# Speed grade of sched_clk: 893 MHz by default, or GRADE=950. The 950 MHz grade builds under
+# build/grade950 and signs off as LEVEL-950, while the kit, models and formal proofs stay shared.
+GRADES := 893 950
+GRADE ?= 893
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not a speed grade, give one of $(GRADES))
+endif
+ifeq ($(GRADE),893)
+BUILD_DIR := build
+GRADE_SUFFIX :=
+else
+BUILD_DIR := build/grade$(GRADE)
+GRADE_SUFFIX := -$(GRADE)
+endif
+export GRADE BUILD_DIR GRADE_SUFFIX
+SIGNOFF_GRADE := $(if $(GRADE_SUFFIX),-D grade=$(GRADE))
+
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
@@ -31,22 +48,22 @@ layout:
 
 # Run the testbench groups of sign-off on both levels side by side
 bench:
-	mkdir -p build/bench
-	$(SIGNOFF) run signoff/sch_shard.toml --only $(CHECKS) -j $(SIGNOFF_CORES) --out build/bench/sch_shard \
-	    > build/bench/sch_shard.log 2>&1 & shard=$$!; \
-	$(SIGNOFF) run signoff/auriga_sch.toml --only $(CHECKS) -j $(SIGNOFF_CORES) --out build/bench/auriga_sch \
-	    > build/bench/auriga_sch.log 2>&1 & top=$$!; \
+	mkdir -p $(BUILD_DIR)/bench
+	$(SIGNOFF) run signoff/sch_shard.toml $(SIGNOFF_GRADE) --only $(CHECKS) -j $(SIGNOFF_CORES) \
+	    --out $(BUILD_DIR)/bench/sch_shard > $(BUILD_DIR)/bench/sch_shard.log 2>&1 & shard=$$!; \
+	$(SIGNOFF) run signoff/auriga_sch.toml $(SIGNOFF_GRADE) --only $(CHECKS) -j $(SIGNOFF_CORES) \
+	    --out $(BUILD_DIR)/bench/auriga_sch > $(BUILD_DIR)/bench/auriga_sch.log 2>&1 & top=$$!; \
 	status=0; \
 	wait $$shard || status=1; \
 	wait $$top || status=1; \
-	cat build/bench/sch_shard.log build/bench/auriga_sch.log; \
+	cat $(BUILD_DIR)/bench/sch_shard.log $(BUILD_DIR)/bench/auriga_sch.log; \
 	exit $$status
 
 # Hold the placed shard and the top's synthesized netlist to their constraints and taps
 early:
-	$(SIGNOFF) run signoff/sch_shard.toml --early build/layout/sch_shard/placed.def
-	$(SIGNOFF) run signoff/auriga_sch.toml --early \
-	    $(if $(wildcard build/layout/auriga_sch/placed.def),build/layout/auriga_sch/placed.def,build/synth/auriga_sch.v)
+	$(SIGNOFF) run signoff/sch_shard.toml $(SIGNOFF_GRADE) --early $(BUILD_DIR)/layout/sch_shard/placed.def
+	$(SIGNOFF) run signoff/auriga_sch.toml $(SIGNOFF_GRADE) --early \
+	    $(or $(wildcard $(BUILD_DIR)/layout/auriga_sch/placed.def),$(BUILD_DIR)/synth/auriga_sch.v)
 
 # Place the main partition and synthesize the top, as CI does
 ci-place:
@@ -56,17 +73,17 @@ ci-place:
 
 # Hold the placed shard to the floorplan and scan targets
 ci-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --level sch_shard --layout build/layout/sch_shard
+	$(PYTHON) scripts/check_floorplan.py --level sch_shard --layout $(BUILD_DIR)/layout/sch_shard
 
 # Prove the placed shard equal to its RTL
 equiv-placed:
-	$(MAKE) equiv-sch_shard NETLIST=build/layout/sch_shard/placed.v
+	$(MAKE) equiv-sch_shard NETLIST=$(BUILD_DIR)/layout/sch_shard/placed.v
 
 # Build both levels, run the whole sign-off on each, one at a time, and the project's own checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 signoff: layout
-	$(SIGNOFF) run signoff/sch_shard.toml -j 8 $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/auriga_sch.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/sch_shard.toml $(SIGNOFF_GRADE) -j 8 $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/auriga_sch.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 # Every check of a landing, step by step, going on after a failure so that each result is printed
@@ -90,8 +107,8 @@ ci:
 # Collect the hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist,
 # parasitics of each sign-off corner and stand-alone constraints of each mode, then check them
 # against sign-off. The top's own abstract is written here, one corner a session.
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 HANDOFF_JOBS ?= 4
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -103,19 +120,20 @@ handoff: layout
 # Parasitics and constraints come from the sign-off run, so stop before anything is written without it
 handoff-views:
 	@for level in $(LEVELS); do \
-	  test -f build/signoff/$$level/report.json || { echo "handoff: no sign-off run of $$level, run make signoff first"; exit 1; }; \
+	  test -f build/signoff/$$level$(GRADE_SUFFIX)/report.json \
+	    || { echo "handoff: no sign-off run of $$level$(GRADE_SUFFIX), run make signoff first"; exit 1; }; \
 	done
 	$(call layout_views,auriga_sch)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  echo "handoff: $$level"; \
-	  cp build/layout/$$level/final/$$level.v build/layout/$$level/$$level.lef $(HANDOFF)/ || exit 1; \
-	  for view in slow typical fast; do cp build/layout/$$level/$${level}_$$view.lib $(HANDOFF)/ || exit 1; done; \
+	  cp $(BUILD_DIR)/layout/$$level/final/$$level.v $(BUILD_DIR)/layout/$$level/$$level.lef $(HANDOFF)/ || exit 1; \
+	  for view in slow typical fast; do cp $(BUILD_DIR)/layout/$$level/$${level}_$$view.lib $(HANDOFF)/ || exit 1; done; \
 	done
-	cp build/layout/sch_shard/final/sch_shard.gds $(HANDOFF)/
-	$(KLAYOUT_PYTHON) scripts/handoff_gds.py --top build/layout/auriga_sch/final/auriga_sch.gds \
-	    --block sch_shard build/layout/sch_shard/final/sch_shard.gds --out $(HANDOFF)/auriga_sch.gds
+	cp $(BUILD_DIR)/layout/sch_shard/final/sch_shard.gds $(HANDOFF)/
+	$(KLAYOUT_PYTHON) scripts/handoff_gds.py --top $(BUILD_DIR)/layout/auriga_sch/final/auriga_sch.gds \
+	    --block sch_shard $(BUILD_DIR)/layout/sch_shard/final/sch_shard.gds --out $(HANDOFF)/auriga_sch.gds
 	for level in $(LEVELS); do \
 	  $(PYTHON) scripts/handoff_sdc.py --level $$level --out $(HANDOFF) --work $(HANDOFF_WORK)/$$level \
 	      --jobs $(HANDOFF_JOBS) || exit 1; \
@@ -126,7 +144,8 @@ handoff-views:
 # budget fails
 handoff-check:
 	status=0; \
-	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --work build/handoff_check --jobs $(HANDOFF_JOBS) || status=1; \
-	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --work build/handoff_check \
+	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --work $(BUILD_DIR)/handoff_check \
+	    --jobs $(HANDOFF_JOBS) || status=1; \
+	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --work $(BUILD_DIR)/handoff_check \
 	    --case tests/cases/handoff_missing_budget.sed || status=1; \
 	exit $$status

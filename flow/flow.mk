@@ -1,8 +1,9 @@
 # Layout flow targets
 
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-LAYOUT_OUT ?= $(LAYOUT_ROOT)/build/layout
-LAYOUT_WORK ?= $(LAYOUT_ROOT)/build/layout_work
+BUILD_DIR ?= build
+LAYOUT_OUT ?= $(LAYOUT_ROOT)/$(BUILD_DIR)/layout
+LAYOUT_WORK ?= $(LAYOUT_ROOT)/$(BUILD_DIR)/layout_work
 LAYOUT_SCRIPTS := $(LAYOUT_ROOT)/flow/scripts
 LAYOUT_THREADS ?= 4
 LAYOUT_VIEWER ?= openroad
@@ -24,13 +25,19 @@ layout_logs = $(LAYOUT_WORK)/$(1)/logs/asap7/$(1)/base
 # Constraints of a level, or a copy named by LAYOUT_SDC
 layout_sdc = $(or $(LAYOUT_SDC),$(LAYOUT_ROOT)/constraints/$(1)_func.sdc)
 
+# Files that the constraints source beside them: the speed grade and the level's shared file
+layout_sdc_sources = $(wildcard $(addprefix $(dir $(call layout_sdc,$(1))),speed_grade.sdc $(1)_common.sdc))
+
+# Picture of a stage, named with the speed grade except at 893 MHz: $(call layout_image,LEVEL,STAGE)
+layout_image = $(LAYOUT_ROOT)/doc/images/$(1)$(subst -,_,$(GRADE_SUFFIX))_$(2).png
+
 # Hand the synthesized netlist and the functional constraints to the flow
 define layout_inputs
 	@test -n "$(OPENROAD_EXE)" || { echo "layout: OPENROAD_EXE is not set"; exit 1; }
-	@test -f $(LAYOUT_ROOT)/build/synth/$(1).v || { echo "layout: no netlist build/synth/$(1).v"; exit 1; }
+	@test -f $(LAYOUT_ROOT)/$(BUILD_DIR)/synth/$(1).v || { echo "layout: no netlist $(BUILD_DIR)/synth/$(1).v"; exit 1; }
 	@test -f $(call layout_sdc,$(1)) || { echo "layout: no constraints $(call layout_sdc,$(1))"; exit 1; }
 	mkdir -p $(call layout_results,$(1)) $(LAYOUT_OUT)/$(1)
-	cp $(LAYOUT_ROOT)/build/synth/$(1).v $(call layout_results,$(1))/1_2_yosys.v
+	cp $(LAYOUT_ROOT)/$(BUILD_DIR)/synth/$(1).v $(call layout_results,$(1))/1_2_yosys.v
 	printf 'set constraints_file %s\nsource %s\n' $(call layout_sdc,$(1)) \
 	    $(LAYOUT_SCRIPTS)/read_constraints.tcl > $(call layout_results,$(1))/1_2_yosys.sdc
 endef
@@ -40,15 +47,16 @@ define layout_report
 	$(call layout_flow,$(1),run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/place_report.tcl \
 	    RUN_LOG_NAME_STEM=place_report LAYOUT_OUT=$(LAYOUT_OUT)/$(1))
 	cd $(LAYOUT_OUT)/$(1) && QT_QPA_PLATFORM=offscreen LAYOUT_OUT=$(LAYOUT_OUT)/$(1) \
-	    LAYOUT_IMAGE=$(LAYOUT_ROOT)/doc/images/$(1)_place.png \
+	    LAYOUT_IMAGE=$(call layout_image,$(1),place) \
 	    $(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_SCRIPTS)/place_image.tcl
 endef
 
 # Inputs and results of each level's placement, for its stamp
 layout_common_inputs = $(LAYOUT_ROOT)/flow/flow.mk $(LAYOUT_ROOT)/flow/kit_setup.sh $(LAYOUT_ROOT)/tools/tools.mk \
     $(filter-out $(layout_route_scripts),$(wildcard $(LAYOUT_SCRIPTS)/*)) $(wildcard /opt/signoff/sdc.tcl)
-layout_stamp_inputs = $(LAYOUT_ROOT)/build/synth/$(1).v $(LAYOUT_ROOT)/flow/$(1)/config.mk \
-    $(call layout_sdc,$(1)) $(wildcard $(dir $(call layout_sdc,$(1)))$(1)_*.sdc) $(layout_common_inputs)
+layout_stamp_inputs = $(LAYOUT_ROOT)/$(BUILD_DIR)/synth/$(1).v $(LAYOUT_ROOT)/flow/$(1)/config.mk \
+    $(call layout_sdc,$(1)) $(wildcard $(dir $(call layout_sdc,$(1)))$(1)_*.sdc) $(call layout_sdc_sources,$(1)) \
+    $(layout_common_inputs)
 layout_results_sch_shard = placed.def placed.v floorplan.json views.tcl place_timing.rpt scan_chains.rpt
 layout_results_auriga_sch = placed.def placed.v floorplan.json views.tcl place_timing.rpt scan_chains.rpt
 layout_views_auriga_sch = $(addprefix $(LAYOUT_OUT)/sch_shard/,sch_shard.lef sch_shard_slow.lib)
@@ -58,7 +66,8 @@ layout_stamp = python3 $(LAYOUT_SCRIPTS)/stamp.py $(2) --name $(1) --root $(LAYO
     --stamp $(LAYOUT_OUT)/$(1)/inputs.sha256 \
     --outputs $(addprefix $(LAYOUT_OUT)/$(1)/,$(layout_results_$(1))) \
     --inputs $(call layout_stamp_inputs,$(1)) $(layout_views_$(1)) \
-    --text "$$($(OPENROAD_EXE) -version 2>&1 | tail -1)" --text "threads $(LAYOUT_THREADS)"
+    --text "$$($(OPENROAD_EXE) -version 2>&1 | tail -1)" --text "threads $(LAYOUT_THREADS)" \
+    --text "grade $(GRADE)"
 
 # Place a level unless its stamp shows the same inputs, or LAYOUT_FORCE is set
 layout_place = \
@@ -125,9 +134,11 @@ layout_stage_stamp = python3 $(LAYOUT_SCRIPTS)/stamp.py $(3) --name $(1)-$(2) --
     --stamp $(LAYOUT_OUT)/$(1)/$(2).sha256 \
     --outputs $(call layout_outputs_$(2),$(1)) \
     --inputs $(LAYOUT_OUT)/$(1)/$(layout_previous_$(2)).sha256 $(LAYOUT_ROOT)/flow/$(1)/config.mk \
-    $(LAYOUT_ROOT)/flow/flow.mk $(call layout_sdc,$(1)) $(addprefix $(LAYOUT_SCRIPTS)/,$(layout_scripts_$(2))) \
+    $(LAYOUT_ROOT)/flow/flow.mk $(call layout_sdc,$(1)) $(call layout_sdc_sources,$(1)) \
+    $(addprefix $(LAYOUT_SCRIPTS)/,$(layout_scripts_$(2))) \
     $(if $(filter final,$(2)),$(layout_gds_inputs_$(1))) \
-    --text "$$($(OPENROAD_EXE) -version 2>&1 | tail -1)" --text "threads $(LAYOUT_THREADS)"
+    --text "$$($(OPENROAD_EXE) -version 2>&1 | tail -1)" --text "threads $(LAYOUT_THREADS)" \
+    --text "grade $(GRADE)"
 layout_gds_inputs_auriga_sch = $(LAYOUT_OUT)/sch_shard/final/sch_shard.gds
 layout_gds_inputs_sch_shard = $(LAYOUT_ROOT)/signoff/sch_shard.toml
 
@@ -180,7 +191,7 @@ layout-final-%:
 	$(if $(filter sch_shard,$*),$(call layout_views,$*))
 	$(if $(filter sch_shard,$*),$(call layout_supply_pins,$*))
 	cd $(LAYOUT_OUT)/$* && QT_QPA_PLATFORM=offscreen LAYOUT_OUT=$(LAYOUT_OUT)/$* LAYOUT_LEVEL=$* \
-	    LAYOUT_IMAGE=$(LAYOUT_ROOT)/doc/images/$*_route.png \
+	    LAYOUT_IMAGE=$(call layout_image,$*,route) \
 	    $(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_SCRIPTS)/route_image.tcl
 
 # Write a block's LEF and its timing views, one corner a session, since a view written with

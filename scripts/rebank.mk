@@ -1,7 +1,7 @@
 # Rebank record
 
 REBANK_RUN ?= signoff_3
-REBANK_WORK ?= build/rebank
+REBANK_WORK ?= $(BUILD_DIR)/rebank
 REBANK_CASES := $(wildcard tests/cases/rebank_*.spoil)
 
 .PHONY: rebank rebank-check rebank-negative

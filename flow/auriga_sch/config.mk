@@ -3,13 +3,16 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 
+# Build folder of the speed grade. Every grade shares the kit copy.
+BUILD_DIR ?= build
+
 export DESIGN_NAME = auriga_sch
 export DESIGN_NICKNAME = auriga_sch
 export PLATFORM = asap7
 export PLATFORM_DIR ?= $(PROJECT_ROOT)/build/kit/asap7
 
 # Netlist and constraints
-export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/auriga_sch.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/$(BUILD_DIR)/synth/auriga_sch.v
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/auriga_sch_func.sdc
 
 # Slow corner, every threshold the netlist uses
@@ -18,7 +21,7 @@ export ASAP7_USE_VT ?= LVT RVT SLVT
 
 # Macros and the placed shard's abstract
 export TOP_BLOCK = sch_shard
-export SHARD_VIEWS ?= $(PROJECT_ROOT)/build/layout/sch_shard
+export SHARD_VIEWS ?= $(PROJECT_ROOT)/$(BUILD_DIR)/layout/sch_shard
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(SHARD_VIEWS)/sch_shard.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \

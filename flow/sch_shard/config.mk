@@ -3,13 +3,16 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 
+# Build folder of the speed grade. Every grade shares the kit copy.
+BUILD_DIR ?= build
+
 export DESIGN_NAME = sch_shard
 export DESIGN_NICKNAME = sch_shard
 export PLATFORM = asap7
 export PLATFORM_DIR ?= $(PROJECT_ROOT)/build/kit/asap7
 
 # Netlist and constraints
-export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/sch_shard.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/$(BUILD_DIR)/synth/sch_shard.v
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/sch_shard_func.sdc
 
 # Slow corner, every threshold the netlist uses
