@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 kit=${KIT_DIR:-$root/build/kit/asap7}
-work=${1:-$root/build/synth_work/check_kit}
+work=${1:-$root/${BUILD_DIR:-build}/synth_work/check_kit}
 case_file=$root/tests/cases/kit_256x128.sv
 stock=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
 withdrawn=fakeram_256x128

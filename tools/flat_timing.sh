@@ -4,7 +4,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cd "$root"
-work=build/own_checks/flat
+build=${BUILD_DIR:-build}
+work=$build/own_checks/flat
 laypnr=${LAYPNR:-laypnr}
 limit_s=${FLAT_TIMEOUT_S:-1800}
 mkdir -p "$work"
@@ -27,23 +28,25 @@ first() {
   done
 }
 
-# Netlists and parasitics of both levels, sign-off's extraction first, unless the environment names
-# them (TOP_NETLIST, SHARD_NETLIST, TOP_SPEF_SS, SHARD_SPEF_FF and so on)
+# Netlists and parasitics of both levels at the speed grade, sign-off's extraction first, unless the
+# environment names them (TOP_NETLIST, SHARD_NETLIST, TOP_SPEF_SS, SHARD_SPEF_FF and so on)
+top_signoff=build/signoff/auriga_sch${GRADE_SUFFIX:-}
+shard_signoff=build/signoff/sch_shard${GRADE_SUFFIX:-}
 top_netlist=${TOP_NETLIST:-}
 shard_netlist=${SHARD_NETLIST:-}
-[[ -n $top_netlist ]] || top_netlist=$(first build/layout/auriga_sch/final/auriga_sch.v build/signoff/auriga_sch/layout/final.v)
-[[ -n $shard_netlist ]] || shard_netlist=$(first build/layout/sch_shard/final/sch_shard.v build/signoff/sch_shard/layout/final.v)
+[[ -n $top_netlist ]] || top_netlist=$(first $build/layout/auriga_sch/final/auriga_sch.v $top_signoff/layout/final.v)
+[[ -n $shard_netlist ]] || shard_netlist=$(first $build/layout/sch_shard/final/sch_shard.v $shard_signoff/layout/final.v)
 [[ -s $top_netlist ]] || fail "no final netlist of the top"
 [[ -s $shard_netlist ]] || fail "no final netlist of the shard"
 for corner in SS FF; do
   override=TOP_SPEF_$corner
   top_spef=${!override:-}
-  [[ -n $top_spef ]] || top_spef=$(first build/signoff/auriga_sch/parasitics/$corner.spef build/route/so_top/parasitics/$corner.spef \
-    build/layout_work/auriga_sch/results/asap7/auriga_sch/base/6_final.spef)
+  [[ -n $top_spef ]] || top_spef=$(first $top_signoff/parasitics/$corner.spef $build/route/so_top/parasitics/$corner.spef \
+    $build/layout_work/auriga_sch/results/asap7/auriga_sch/base/6_final.spef)
   override=SHARD_SPEF_$corner
   shard_spef=${!override:-}
-  [[ -n $shard_spef ]] || shard_spef=$(first build/signoff/sch_shard/parasitics/$corner.spef build/route/so_shard/parasitics/$corner.spef \
-    build/layout_work/sch_shard/results/asap7/sch_shard/base/6_final.spef)
+  [[ -n $shard_spef ]] || shard_spef=$(first $shard_signoff/parasitics/$corner.spef $build/route/so_shard/parasitics/$corner.spef \
+    $build/layout_work/sch_shard/results/asap7/sch_shard/base/6_final.spef)
   [[ -s $top_spef ]] || fail "no parasitics of the top at $corner"
   [[ -s $shard_spef ]] || fail "no parasitics of the shard at $corner"
   declare "top_spef_$corner=$top_spef"

@@ -9,7 +9,8 @@ fi
 views=${1:-all}
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cd "$root"
-work=build/own_checks/reset
+build=${BUILD_DIR:-build}
+work=$build/own_checks/reset
 poppy=${POPPY:-poppy}
 limit_s=${RESET_TIMEOUT_S:-900}
 mkdir -p "$work"
@@ -66,12 +67,12 @@ fi
 # Run the synthesized netlists of both levels
 if [[ $views == netlist || $views == all ]]; then
   for level in auriga_sch sch_shard; do
-    [[ -s build/synth/$level.v ]] || fail "no build/synth/$level.v (run make synth)"
+    [[ -s $build/synth/$level.v ]] || fail "no $build/synth/$level.v (run make synth)"
   done
-  python3 scripts/liberty_cells.py --liberty "${liberty[@]}" --netlist build/synth/auriga_sch.v build/synth/sch_shard.v \
+  python3 scripts/liberty_cells.py --liberty "${liberty[@]}" --netlist $build/synth/auriga_sch.v $build/synth/sch_shard.v \
     --skip sch_shard fakeregfile_128x64 fakeram_256x64 \
     --output "$work/netlist_cells.v" > "$work/netlist_cells.log" || { cat "$work/netlist_cells.log"; fail "cell models"; }
-  run netlist build/synth/auriga_sch.v build/synth/sch_shard.v \
+  run netlist $build/synth/auriga_sch.v $build/synth/sch_shard.v \
     rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeram_256x64.sv "$work/netlist_cells.v"
 fi
 echo "reset-sim: PASS ($views)"

@@ -9,7 +9,8 @@ fi
 level=$1
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cd "$root"
-work=build/own_checks/scan_$level
+build=${BUILD_DIR:-build}
+work=$build/own_checks/scan_$level
 poppy=${POPPY:-poppy}
 limit_s=${SCAN_TIMEOUT_S:-1800}
 mkdir -p "$work"
@@ -21,19 +22,21 @@ fail() {
 
 command -v "$poppy" > /dev/null || fail "no simulator $poppy"
 
-# Find the final netlist beside the DEF that sign-off reads
+# Find the final netlist beside the DEF that sign-off reads at the speed grade
 final_netlist() {
   local config=signoff/$1.toml
   local def
+  local extracted=build/signoff/$1${GRADE_SUFFIX:-}/layout/final.v
   [[ -f $config ]] || fail "no $config"
-  def=$(python3 -c "import tomllib, sys; print(tomllib.load(open(sys.argv[1], 'rb'))['files']['def'])" "$config")
-  for candidate in "${def%.def}.v" "build/signoff/$1/layout/final.v"; do
+  def=$(python3 -c "import sys; sys.path.insert(0, 'scripts'); import handoff_setup as setup
+print(setup.load_config(sys.argv[1])['files']['def'])" "$1") || fail "no DEF in $config"
+  for candidate in "${def%.def}.v" "$extracted"; do
     if [[ -s $candidate ]]; then
       echo "$candidate"
       return
     fi
   done
-  fail "no final netlist of $1 (looked for ${def%.def}.v and build/signoff/$1/layout/final.v)"
+  fail "no final netlist of $1 (looked for ${def%.def}.v and $extracted)"
 }
 
 case $level in
@@ -47,15 +50,15 @@ case $level in
     chains=43
     netlist=${2:-$(final_netlist auriga_sch)}
     shard_netlist=$(final_netlist sch_shard)
-    [[ -f build/layout/sch_shard/scan_chains.rpt ]] || fail "no build/layout/sch_shard/scan_chains.rpt"
-    blocks=(--block sch_shard=build/layout/sch_shard/scan_chains.rpt)
+    [[ -f $build/layout/sch_shard/scan_chains.rpt ]] || fail "no $build/layout/sch_shard/scan_chains.rpt"
+    blocks=(--block sch_shard=$build/layout/sch_shard/scan_chains.rpt)
     block_netlists=("$shard_netlist")
     ;;
   *)
     fail "unknown level $level"
     ;;
 esac
-report=build/layout/$level/scan_chains.rpt
+report=$build/layout/$level/scan_chains.rpt
 [[ -f $report ]] || fail "no chain report $report"
 [[ -s $netlist ]] || fail "no netlist $netlist"
 echo "scan-shift: $level from $netlist"

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
-work=${1:-$root/build/synth_work/sweep}
+work=${1:-$root/${BUILD_DIR:-build}/synth_work/sweep}
 classes=${SWEEP_CLASSES:-6 8 10 12}
 mkdir -p "$work"
 table=$work/counts.tsv

@@ -13,18 +13,19 @@ export OPENROAD_EXE
 SIM_RUN = $(POPPY) sim
 SIM_VERILATE = $(POPPY) verilate
 
-# Kit copy
+# Kit copy, shared by every speed grade
 KIT_DIR := build/kit/asap7
 
-# Synthesis folders and settings
-SYNTH_DIR := build/synth
-SYNTH_WORK := build/synth_work
+# Synthesis folders and settings, under the speed grade's build folder
+BUILD_DIR ?= build
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_WORK := $(BUILD_DIR)/synth_work
 SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= medium
 SYNTH_LEVELS := sch_shard auriga_sch
 
 # Read the shard's slow timing view at the top once layout has written one
-SHARD_VIEW ?= $(firstword $(wildcard build/layout/sch_shard/sch_shard_*slow*.lib build/layout/sch_shard/sch_shard_*ss*.lib build/layout/sch_shard/sch_shard_*.lib))
+SHARD_VIEW ?= $(firstword $(wildcard $(addprefix $(BUILD_DIR)/layout/sch_shard/sch_shard_,*slow*.lib *ss*.lib *.lib)))
 
 # Netlists that layout reads
 SYNTH_NETLIST_sch_shard := $(SYNTH_DIR)/sch_shard.v
