@@ -33,7 +33,9 @@ export SHARD_CORE_MARGIN = 1.08
 export SHARD_PLACE_GROWTH ?= 1.054
 export SHARD_TAP_DISTANCE = 50
 export SHARD_ROW_SEGMENTS = 2
-SHARD_OUTLINE := $(shell python3 $(FLOW_SCRIPTS)/outline.py shard \
+# Core fixed at RTL freeze, so that every speed grade keeps the released outline
+export SHARD_FROZEN_CORE = 69.822 154.98
+SHARD_OUTLINE := $(shell python3 $(FLOW_SCRIPTS)/outline.py shard --core $(SHARD_FROZEN_CORE) \
     --netlist $(SYNTH_NETLIST_FILES) --platform $(PLATFORM_DIR) \
     --utilization $(SHARD_UTILIZATION) --min-core-height $(SHARD_MIN_CORE_HEIGHT) \
     --margin $(SHARD_CORE_MARGIN) --growth $(SHARD_PLACE_GROWTH) \

@@ -77,9 +77,19 @@ def shard_outline(args):
     margin_x = snap_up(args.margin, SITE_WIDTH)
     margin_y = snap_up(args.margin, ROW_HEIGHT)
 
-    # Try each core height and keep the one whose top comes nearest the aspect
+    # Try each core height and keep the one whose top comes nearest the aspect, or take the frozen core
     best = None
+    if args.core:
+        core_width, core_height = args.core
+        taps = round(core_height / ROW_HEIGHT) * (2 * args.row_segments + core_width / (2 * args.tap_distance)) * tap_area
+        top_width, top_height = top_size((core_width + 2 * margin_x, core_height + 2 * margin_y), args.count,
+                                         args.channel, args.end_cap, args.south, args.north)
+        best = (0.0, core_width, core_height, taps, top_width, top_height)
+        print(f"outline: frozen core, {100.0 * (placed_cells + taps + macro_area) / (core_width * core_height):.2f}% "
+              f"of it taken by cells, taps and macros", file=sys.stderr)
     for rows in range(round(args.min_core_height / ROW_HEIGHT), round(2 * args.min_core_height / ROW_HEIGHT)):
+        if args.core:
+            break
         core_height = rows * ROW_HEIGHT
         width = (placed_cells + macro_area) / (args.utilization / 100.0) / core_height
         for _ in range(3):
@@ -149,6 +159,7 @@ def main():
     shard.add_argument("--end-cap", type=float, required=True)
     shard.add_argument("--north", type=float, required=True)
     shard.add_argument("--south", type=float, required=True)
+    shard.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
 
     top = levels.add_parser("top")
     top.add_argument("--block-lef", required=True)
