@@ -17,8 +17,28 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 # the slow clock-to-output
 set out $::env(LAYOUT_OUT)
 set view $::env(ABSTRACT_VIEW)
-write_timing_model -library_name $::env(DESIGN_NAME)_$view $out/$::env(DESIGN_NAME)_$view.lib
-puts "Abstract: wrote $out/$::env(DESIGN_NAME)_$view.lib at corner $::env(CORNER)"
+set liberty_file $out/$::env(DESIGN_NAME)_$view.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$view $liberty_file
+puts "Abstract: wrote $liberty_file at corner $::env(CORNER)"
+
+# Restate the clock pin's minimum period as the period less the worst slack of the shard's own register
+# paths, timed on the extracted wires. The writer's own figure sees no wires and in the slow view is just
+# the constraint period, and port paths stay out because the top times them through the view's arcs.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set clocks [all_clocks]
+set least [format %.5f [sta::time_sta_ui [sta::find_clk_min_period [lindex $clocks 0] 0]]]
+set channel [open $liberty_file]
+set liberty [read $channel]
+close $channel
+set pattern {(timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")[^"]*("\);)}
+set groups [regsub -all $pattern $liberty "\\1$least\\2$least\\3" liberty]
+if {[llength $clocks] != 1 || $groups != 1} {
+  utl::error FLW 991 "Expected one clock and one minimum period in $liberty_file, found [llength $clocks] and $groups."
+}
+set channel [open $liberty_file w]
+puts -nonewline $channel $liberty
+close $channel
+puts "Abstract: minimum period $least at corner $::env(CORNER)"
 
 # Write the LEF with the slow view
 if {$view == "slow"} {
