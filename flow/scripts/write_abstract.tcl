@@ -10,8 +10,10 @@ close $abstract_sdc
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_abstract.sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# Time on the final layout's extracted wires. An extraction in this session would reach the layout's
+# database but not the timer, and every arc of the view would then leave the wires out.
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # Write one corner's view in each session, since a view written with several corners loaded takes
 # the slow clock-to-output
@@ -22,9 +24,8 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$view $liberty_file
 puts "Abstract: wrote $liberty_file at corner $::env(CORNER)"
 
 # Restate the clock pin's minimum period as the period less the worst slack of the shard's own register
-# paths, timed on the extracted wires. The writer's own figure sees no wires and in the slow view is just
-# the constraint period, and port paths stay out because the top times them through the view's arcs.
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# paths. The writer's own figure in the slow view is the constraint period less 4 ppm whatever the
+# slack, and port paths stay out because the top times them through the view's arcs.
 set clocks [all_clocks]
 set least [format %.5f [sta::time_sta_ui [sta::find_clk_min_period [lindex $clocks 0] 0]]]
 set channel [open $liberty_file]
