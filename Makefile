@@ -30,6 +30,7 @@ include tests/formal/formal.mk
 LEVELS := sch_shard auriga_sch
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 CHECKS ?= lock,design,bench,mutants,coverage
@@ -79,11 +80,12 @@ ci-floorplan:
 equiv-placed:
 	$(MAKE) equiv-sch_shard NETLIST=$(BUILD_DIR)/layout/sch_shard/placed.v
 
-# Build both levels, run the whole sign-off on each, one at a time, and the project's own checks
+# Build both levels, run the whole sign-off on each, one at a time on SIGNOFF_JOBS cores, and the
+# project's own checks
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 signoff: layout
-	$(SIGNOFF) run signoff/sch_shard.toml $(SIGNOFF_GRADE) -j 8 $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/auriga_sch.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/sch_shard.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/auriga_sch.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 # Every check of a landing, step by step, going on after a failure so that each result is printed
