@@ -59,7 +59,8 @@ layout_stamp_inputs = $(LAYOUT_ROOT)/$(BUILD_DIR)/synth/$(1).v $(LAYOUT_ROOT)/fl
     $(layout_common_inputs)
 layout_results_sch_shard = placed.def placed.v floorplan.json views.tcl place_timing.rpt scan_chains.rpt
 layout_results_auriga_sch = placed.def placed.v floorplan.json views.tcl place_timing.rpt scan_chains.rpt
-layout_views_auriga_sch = $(addprefix $(LAYOUT_OUT)/sch_shard/,sch_shard.lef sch_shard_slow.lib)
+layout_views_auriga_sch = $(addprefix $(LAYOUT_OUT)/sch_shard/,sch_shard.lef sch_shard_slow.lib \
+    sch_shard_insertion.txt)
 
 # Check, write or clear a level's stamp: $(call layout_stamp,LEVEL,ACTION)
 layout_stamp = python3 $(LAYOUT_SCRIPTS)/stamp.py $(2) --name $(1) --root $(LAYOUT_ROOT) \
@@ -126,7 +127,7 @@ layout_outputs_grt = $(call layout_results,$(1))/5_1_grt.odb $(LAYOUT_OUT)/$(1)/
 layout_outputs_route = $(call layout_results,$(1))/5_route.odb $(LAYOUT_OUT)/$(1)/route.rpt
 layout_outputs_final = $(addprefix $(LAYOUT_OUT)/$(1)/,final.rpt final/$(1).def final/$(1).gds final/$(1).v) \
     $(layout_views_final_$(1))
-layout_views_final_sch_shard = $(addprefix $(LAYOUT_OUT)/sch_shard/,sch_shard.lef sch_shard_slow.lib \
+layout_views_final_sch_shard = $(addprefix $(LAYOUT_OUT)/sch_shard/,sch_shard.lef sch_shard_slow.lib sch_shard_insertion.txt \
     sch_shard_typical.lib sch_shard_fast.lib)
 
 # Check, write or clear a stage's stamp: $(call layout_stage_stamp,LEVEL,STAGE,ACTION)

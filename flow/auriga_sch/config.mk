@@ -21,6 +21,9 @@ export ASAP7_USE_VT ?= LVT RVT SLVT
 
 # Macros and the placed shard's abstract
 export TOP_BLOCK = sch_shard
+export TOP_BLOCK_CLOCK = sched_clk
+export TOP_BLOCK_ALIGN_PS = 12
+export TOP_BLOCK_ALIGN_CELL = BUFx6f_ASAP7_75t_R
 export SHARD_VIEWS ?= $(PROJECT_ROOT)/$(BUILD_DIR)/layout/sch_shard
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(SHARD_VIEWS)/sch_shard.lef

@@ -86,6 +86,38 @@ set ::clock_tree_built 1
 source $::env(LAYOUT_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
+# Line up each hardened block's registers with the top's own. The tree builder balances a block's
+# clock pin against its latest sink, a memory behind its own clock buffer, which left the shards'
+# registers about 100 ps ahead of the top's and cost every flop-to-flop path across a shard edge.
+# Delay the pin with buffers until the block's registers reach the top's mean arrival.
+if {[info exists ::env(TOP_BLOCK)]} {
+  set handle [open $::env(SHARD_VIEWS)/$::env(TOP_BLOCK)_insertion.txt]
+  set insertion [string trim [read $handle]]
+  close $handle
+  set clock [lindex [all_clocks] 0]
+  set target [mean_clock_arrival [get_name $clock] slow]
+  foreach inst [get_cells -filter "ref_name == $::env(TOP_BLOCK)"] {
+    set pin [get_pins [get_full_name $inst]/$::env(TOP_BLOCK_CLOCK)]
+    lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+    set added 0
+    while {$added < 8} {
+      set gap [expr {$target - [get_property $pin arrival_max_rise] - $insertion}]
+      if {$gap < $::env(TOP_BLOCK_ALIGN_PS)} {
+        break
+      }
+      insert_buffer -load_pins $pin -buffer_cell $::env(TOP_BLOCK_ALIGN_CELL) \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name block_clock -net_name block_clock
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "Clock tree: %s registers %.1f ps from the top's mean arrival after %d delay buffers" \
+      [get_full_name $inst] $gap $added]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Free the scan enable, so that hold repair also covers the shift paths that sign-off times in
 # its shift mode
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]

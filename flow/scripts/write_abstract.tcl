@@ -41,8 +41,14 @@ puts -nonewline $channel $liberty
 close $channel
 puts "Abstract: minimum period $least at corner $::env(CORNER)"
 
-# Write the LEF with the slow view
+# Write the LEF with the slow view, and the registers' mean clock insertion, with which the top lines
+# up its own registers
 if {$view == "slow"} {
+  set insertion [mean_clock_arrival [get_name [lindex $clocks 0]]]
+  set channel [open $out/$::env(DESIGN_NAME)_insertion.txt w]
+  puts $channel [format %.3f $insertion]
+  close $channel
+  puts [format "Abstract: registers' mean clock insertion %.1f ps at corner %s" $insertion $::env(CORNER)]
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
   puts "Abstract: wrote $out/$::env(DESIGN_NAME).lef"
 }
