@@ -69,3 +69,48 @@ if {[llength $bare_nets] > 0} {
   detailed_route {*}$::all_args
   puts "Route change: buffered [llength $bare_nets] input ports and routed their nets again"
 }
+
+# Take hold buffers off the paths that are short of setup at the slow corner, where hold keeps
+# room without them. Hold repair put some on port paths whose registers the tree then clocked late
+# at the slow corner only, so they cost setup there and no longer serve hold.
+estimate_parasitics -global_routing
+set slow_scene [lindex [lmap scene [sta::scenes] {$scene name}] 0]
+set hold_buffers {}
+foreach path_end [find_timing_paths -scenes $slow_scene -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $::env(ROUTE_ECO_SETUP_MARGIN)] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {![regexp {^(hold\d+)/Y$} [get_full_name $pin] -> name] || [lsearch -exact $hold_buffers $name] >= 0} {
+      continue
+    }
+    if {[get_property $pin slack_min] >= $::env(ROUTE_ECO_HOLD_ROOM)} {
+      lappend hold_buffers $name
+      break
+    }
+  }
+}
+puts "Route change: [llength $hold_buffers] hold buffers on paths within $::env(ROUTE_ECO_SETUP_MARGIN) ps of setup can go"
+
+if {[llength $hold_buffers] > 0} {
+  global_route -start_incremental
+
+  # Remove the buffers and route their joined nets again
+  set joined {}
+  foreach name $hold_buffers {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL"} {
+        lappend joined [[$iterm getNet] getName]
+      }
+    }
+  }
+  remove_buffers {*}$hold_buffers
+  foreach name [lsort -unique $joined] {
+    set net [$block findNet $name]
+    if {$net != "NULL" && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  puts "Route change: removed [join $hold_buffers {, }] and routed their nets again"
+}
