@@ -45,6 +45,13 @@ source /opt/signoff/sdc.tcl
 set sched_outside [at_mean_arrival sched_clk]
 set bus_outside [at_mean_arrival bus_clk]
 
+# Flat timing names the reference registers itself (port_reference), because its mean over every
+# register would take in the shards' registers, which the top's own timing leaves out as blocks
+if {[info exists ::port_reference]} {
+  set sched_outside [list -clock sched_clk -reference_pin [get_pins [dict get $::port_reference sched_clk]]]
+  set bus_outside [list -clock bus_clk -reference_pin [get_pins [dict get $::port_reference bus_clk]]]
+}
+
 # Core-cluster links, north edge
 set core_inputs [get_ports -filter "direction == input" core_*]
 set core_outputs [get_ports -filter "direction == output" core_*]

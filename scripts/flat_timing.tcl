@@ -34,6 +34,47 @@ foreach corner {slow fast} {
 # Apply the mode's constraints with the tree as built, so that port budgets count from the mean
 # arrival at the port registers
 set ::clock_tree_built 1
+
+# Find each clock's reference register among the top's own registers. The top's sign-off takes the
+# port budgets from their mean arrival, with the shards as blocks, while the mean over the flat
+# design would take in the shards' registers, which come up to 50 ps earlier at the fast corner.
+# The constraints use the register found here in place of their own mean.
+foreach clock {sched_clk bus_clk} {
+  create_clock -name $clock -period 1000 [get_ports $clock]
+}
+set_propagated_clock [all_clocks]
+set ::port_reference {}
+foreach clock {sched_clk bus_clk} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_shard* $name] || [get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    foreach corner {slow fast} {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+      set at [string first "($clock ^) r " $text]
+      if {$at >= 0 && [scan [string range $text [expr {$at + [string length "($clock ^) r "]}] end] %f:%f early late] == 2} {
+        dict set arrivals $corner $name [expr {($early + $late) / 2.0}]
+      }
+    }
+  }
+  set gaps {}
+  dict for {corner pins} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    dict for {name time} $pins {
+      dict lappend gaps $name [expr {abs($time - $mean)}]
+    }
+    puts [format "flat: %s mean arrival %.1f ps at the %s corner over %d top registers" $clock $mean $corner [dict size $pins]]
+  }
+  set ranked [lsort -real -index 0 [lmap {name values} $gaps {list [tcl::mathfunc::max {*}$values] $name}]]
+  if {[llength $ranked] == 0} {
+    error "flat: no register of the top on $clock"
+  }
+  dict set ::port_reference $clock [lindex $ranked 0 1]
+  puts "flat: $clock port budgets count from [lindex $ranked 0 1]"
+}
+
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 puts "flat: $mode constraints read"
