@@ -19,6 +19,16 @@ be at least 1,190.5 x 3 / 4 = 892.9 MHz. The scheduler clock is therefore 893 MH
 giving a capacity of 1,190.7 M events/s. The margin is 0.02%, so the frame may lose no slot in
 steady state. Every unit is built to issue in every slot it owns.
 
+Speed grades
+~~~~~~~~~~~~
+
+A faster grade of the same block runs ``sched_clk`` at 950 MHz (1.0526 ns). Its four shards carry
+4/3 x 950 = 1,266.7 M events/s (316.7 a shard), 6.4% above the packet rate of both ports, from the
+same RTL and the same frame. Every other target holds unchanged, and the port budgets outside the
+block stay in ps, so only the inside share shrinks (Port budgets). The 893 MHz grade is the default
+build. ``make ... GRADE=950`` builds and checks the 950 MHz grade under ``build/grade950`` and signs
+it off as ``sch_shard-950`` and ``auriga_sch-950``.
+
 Clocks, resets and modes
 ------------------------
 
@@ -375,6 +385,14 @@ Port budgets
      - ``bus_clk``
      - 450
      - 1,000 - 450 - 30 = 520
+
+At 950 MHz the same budgets leave 1,052.6 - 615 - 34 = 403.6 ps inside at the north edge and
+568.6 ps at the south edge. The bus keeps its own clock and its 520 ps.
+
+Each shard port meets a register of the top, flop to flop. The top's side of that crossing (its
+register, the wire across the channel and the pin buffer) is given 616 ps at both grades, because
+none of it shrinks with the period, and the shard keeps the rest: 504 ps at 893 MHz and 436.6 ps at
+950 MHz, where the shard's worst port path kept +11.7 ps on the released layout (``grade950_reading``).
 
 Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 4 fF. Every core and NIC port meets a
 register in the strip next to its edge, so 470.8 ps is ample for the pin buffer and 10 um of wire.
