@@ -1,8 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit c2d4299. One fresh clone of that commit, with ``build/`` an empty folder, ran
-the commands below in order on 8 cores, from 03:41 to 05:34 UTC. Each ended with exit code 0.
+Release 1.0 is commit a3be797. One fresh clone of that commit, with ``build/`` an empty folder, ran
+the commands below in order on the machine's 15 cores, from 07:47 to 09:47 UTC on 2026-12-21, with
+no variable or flag beyond those shown. Each ended with exit code 0, and ``git status --short`` in the
+clone was empty at the end, so the run left the checkout as it was. At that commit ``make signoff``
+runs the top's sign-off on four cores. Other layout and timing runs shared the machine, so the
+times are longer than on an idle one.
 
 .. list-table::
    :header-rows: 1
@@ -10,25 +14,43 @@ the commands below in order on 8 cores, from 03:41 to 05:34 UTC. Each ended with
    * - Command
      - Time
      - Result
-   * - ``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``
-     - 53.6 min
-     - SIGNOFF PASS for ``sch_shard`` (28 passed) and ``auriga_sch`` (29 passed); every own check
-       passes (``signoff_3``)
+   * - ``make signoff``
+     - 74.7 min
+     - SIGNOFF PASS for ``sch_shard`` (29 passed) and ``auriga_sch`` (30 passed), the ``record``
+       check included; every own check passes
    * - ``make handoff``
-     - 9.5 min
+     - 7.7 min
      - every view of both levels built; the hand-off constraints check passes 12 of 12 and fails
        on the bad input, as it must
    * - ``make handoff-check``, again on its own
-     - 3.2 min
+     - 3.0 min
      - the same
    * - ``signoff run signoff/sch_shard.toml --release -j 8 --out build/release/sch_shard``
-     - 8.7 min
+     - 7.4 min
      - SIGNOFF PASS, 29 passed, release bars held, the run's figures within 2% of
        ``runs/signoff.csv``
    * - ``signoff run signoff/auriga_sch.toml --release -j 8 --out build/release/auriga_sch``
-     - 37.3 min
+     - 26.9 min
      - SIGNOFF PASS, 30 passed, release bars held, the run's figures within 2% of
        ``runs/signoff.csv``
+
+Why c2d4299 was replaced
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 first named commit c2d4299, on the strength of a clean run with ``--record``. A fresh
+clone of c2d4299 run with ``make signoff`` and no flags gave SIGNOFF PASS for the shard and
+failed the top on its run record alone::
+
+    FAIL  record       15 of 16 items passed
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): outline_aspect
+    SIGNOFF FAIL auriga_sch (not signed off): 28 passed; failed: record
+
+The locked goal that yields ``outline_aspect`` came with the same closure work, and the run record
+was renewed by the release run's own ``--record`` in its working tree and committed after it
+(510eeb1). The ``--release`` runs then compared against that uncommitted file. The same run also
+redrew the top's two layout pictures in the checkout. Commit a3be797 changes no design input from
+c2d4299 and holds the renewed record and the redrawn pictures, so it is release 1.0. The run in the
+table above, without ``--record``, shows that its clean checkout signs off and stays unchanged.
 
 Main figures
 ------------
@@ -112,7 +134,8 @@ Each in ``build/handoff/``, built and never committed:
      - ``auriga_sch_func.sdc``, ``auriga_sch_shift.sdc``
 
 The kit set-up script is ``flow/kit_setup.sh`` (``make kit``). The rebank record
-(``doc/rebank.rst``) was written from this run's layouts and power by ``make rebank``.
+(``doc/rebank.rst``) was written by ``make rebank`` from the layouts and power of the first release
+run at c2d4299, whose design inputs are those of a3be797.
 
 Not run or not checked
 ----------------------

@@ -10,16 +10,18 @@ crossbars, configuration and a 576-bit pass-through bus. Four copies of the hard
 
 ## Status
 
-Release 1.0 is commit c2d4299. A clean checkout of it ran `make signoff` and `make handoff` to the
-end, and both levels give **SIGNOFF PASS** there: the shard with 28 checks passed and the top with
-29, with nothing on the pending list. The project's own checks (scan shift through all 43 chains of
-the top and 8 of the shard, the four-state reset simulation, flat timing across the hierarchy, the
-flat drop over both levels and the targets below) all pass. The release runs of the sign-off
-command (`--release`) gave SIGNOFF PASS on both levels, with nothing open
-([release_1_0](runs/release_1_0.rst)).
+Release 1.0 is commit a3be797. A fresh clone of it, with an empty `build/`, ran `make signoff`
+with no flags, `make handoff`, `make handoff-check` and the release runs of the sign-off command
+(`--release`) to the end, and left the checkout unchanged. Both levels give **SIGNOFF PASS** there,
+the shard with 29 checks passed and the top with 30, with nothing on the pending list, and the
+project's own checks (scan shift through all 43 chains of the top and 8 of the shard, the
+four-state reset simulation, flat timing across the hierarchy, the flat drop over both levels and
+the targets below) all pass ([release_1_0](runs/release_1_0.rst)). Release 1.0 first named
+c2d4299, whose clean checkout failed the top's run record without `--record`. Commit a3be797 changes no
+design input from it.
 
-Every figure below comes from that clean run ([signoff_3](runs/signoff_3.rst)) unless its row
-names another run. What stays open:
+Every figure below comes from that clean run and equals that of [signoff_3](runs/signoff_3.rst),
+unless its row names another run. What stays open:
 
 - One mutant of the shard bench (13 of the whole draw, the link store's write enable held at 1)
   survives and is not proved equivalent. Three other survivors are proved equivalent at the
@@ -85,6 +87,11 @@ RTL, and both testbenches with mutants and coverage under the sign-off command.
 | `make rebank` | Writes the rows of the rebank record from the final layouts and sign-off's power |
 | `make formal-mutants` | Proves the shard bench's three surviving mutants equivalent (outside CI, about 10 minutes) |
 | `make model` | The two protocol models (outside CI, about 8 minutes) |
+
+Every target builds the 893 MHz grade by default. With `GRADE=950` the same targets build and
+check the 950 MHz grade (`make signoff GRADE=950`, `make handoff GRADE=950` and so on): its results
+go to `build/grade950/`, its sign-off runs as `sch_shard-950` and `auriga_sch-950`, and its layout
+pictures are `doc/images/*_950_*.png`.
 
 Results go to `build/`. The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 kit with OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KLayout, Python 3 with pytest,
