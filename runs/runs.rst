@@ -221,5 +221,5 @@ shard bench's surviving mutants in `mutants_1 <mutants_1.rst>`_.
 The clean sign-off run of both levels for release 1.0, with both verdicts, the project's own checks
 and the layout pictures, is in `signoff_3 <signoff_3.rst>`_.
 
-Release 1.0 (commit c2d4299), with the hand-off views, their check and both levels' release runs,
-is in `release_1_0 <release_1_0.rst>`_.
+Release 1.0 (commit a3be797, which replaced c2d4299), with the hand-off views, their check and both
+levels' release runs, is in `release_1_0 <release_1_0.rst>`_.
