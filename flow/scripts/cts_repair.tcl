@@ -2,7 +2,33 @@
 
 set block [ord::get_db_block]
 
-# List the tree's buffered leaf nets with the place of their drivers
+# Find the port that drives a clock net through buffers and inverters alone, or nothing. A leaf
+# behind a clock gate runs only while that gate's registers load, so no memory may hang on it.
+proc clock_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net == "NULL"} {
+      return ""
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# List the tree's buffered leaf nets with the place of their drivers and the port that drives them
 set leaves {}
 foreach pin [all_registers -clock_pins] {
   set net [[$block findITerm [get_full_name $pin]] getNet]
@@ -14,9 +40,10 @@ foreach pin [all_registers -clock_pins] {
     if {![$iterm isOutputSignal] || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
+    set root [clock_root $net]
     lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      dict set leaves [$net getName] [list $x $y [$driver getName]]
+    if {$found && $root != ""} {
+      dict set leaves [$net getName] [list $x $y [$driver getName] $root]
     }
   }
 }
@@ -24,11 +51,13 @@ if {[dict size $leaves] == 0} {
   utl::error FLW 971 "The clock tree has no buffered leaf nets."
 }
 
-# Gather the memory clock pins by instance
+# Gather the memory clock pins by instance, with the port that drove each before the tree
 set memories {}
+set memory_roots {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name old_net
   dict lappend memories $inst_name $pin_name
+  dict set memory_roots $inst_name [clock_root [$block findNet $old_net]]
 }
 
 # Give each memory a buffer of its own at its clock pins, fed from the input of the nearest leaf
@@ -39,12 +68,18 @@ dict for {inst_name pin_names} $memories {
   lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found px py
   set best ""
   dict for {name place} $leaves {
-    lassign $place x y
+    lassign $place x y leaf_buffer root
+    if {$root != [dict get $memory_roots $inst_name]} {
+      continue
+    }
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$best == "" || $distance < $best_distance} {
       set best $name
       set best_distance $distance
     }
+  }
+  if {$best == ""} {
+    utl::error FLW 972 "No ungated leaf of [dict get $memory_roots $inst_name] lies near $inst_name."
   }
   lassign [dict get $leaves $best] x y leaf_buffer
   set leaf_inst [$block findInst $leaf_buffer]
