@@ -119,6 +119,8 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
 # buffer's delay at FF.
 export ROUTE_ECO_SETUP_MARGIN = 40
 export ROUTE_ECO_HOLD_ROOM = 40
+# After those changes, nets that the router leaves with violations are routed again (route_clean.tcl)
+export ROUTE_CLEAN_ROUNDS = 3
 # The top enters detailed routing up to 80 ps behind, because its worst paths start at the core
 # ports (55% of the period outside) or cross the die in the request crossbar, and no layout
 # setting closes them. Setup gained 17 ps from global routes to extraction on the shard.

@@ -97,6 +97,11 @@ export MACRO_CLOCK_PINS = fakeram_256x64/clk fakeregfile_128x64/wclk fakeregfile
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/stage_report.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_gate.tcl
 export ROUTE_SETUP_LIMIT = 15
+# Nets that the router leaves with violations are routed again from scratch, at most three rounds:
+# at 950 MHz one write-data net of three context memories kept five spacing faults at a memory pin
+# after the router's last round, and routed clean in one round of its own
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_clean.tcl
+export ROUTE_CLEAN_ROUNDS = 3
 
 # Final report and stream
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

@@ -114,3 +114,6 @@ if {[llength $hold_buffers] > 0} {
   detailed_route {*}$::all_args
   puts "Route change: removed [join $hold_buffers {, }] and routed their nets again"
 }
+
+# Route again the nets that the router left with violations
+source [file join [file dirname [info script]] route_clean.tcl]
