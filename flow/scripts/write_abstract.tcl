@@ -23,32 +23,56 @@ set liberty_file $out/$::env(DESIGN_NAME)_$view.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$view $liberty_file
 puts "Abstract: wrote $liberty_file at corner $::env(CORNER)"
 
-# Restate the clock pin's minimum period as the period less the worst slack of the shard's own register
-# paths. The writer's own figure in the slow view is the constraint period less 4 ppm whatever the
-# slack, and port paths stay out because the top times them through the view's arcs.
-set clocks [all_clocks]
-set least [format %.5f [sta::time_sta_ui [sta::find_clk_min_period [lindex $clocks 0] 0]]]
+# Restate each clock pin's minimum period as its clock's period less the worst slack of the block's
+# own register paths on that clock. The writer's own figure in the slow view is the constraint period
+# less 4 ppm whatever the slack, and port paths stay out because the level above times them through
+# the view's arcs.
+set least {}
+foreach clock [all_clocks] {
+  set period [format %.5f [sta::time_sta_ui [sta::find_clk_min_period $clock 0]]]
+  foreach source [get_property $clock sources] {
+    dict set least [get_full_name $source] $period
+  }
+}
 set channel [open $liberty_file]
 set liberty [read $channel]
 close $channel
-set pattern {(timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")[^"]*("\);)}
-set groups [regsub -all $pattern $liberty "\\1$least\\2$least\\3" liberty]
-if {[llength $clocks] != 1 || $groups != 1} {
-  utl::error FLW 991 "Expected one clock and one minimum period in $liberty_file, found [llength $clocks] and $groups."
+set pattern {(related_pin : "([^"]+)";\s*timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")[^"]*("\);)}
+set restated {}
+set rest 0
+set written ""
+while {[regexp -indices -start $rest $pattern $liberty whole before pin middle after]} {
+  set name [string range $liberty {*}$pin]
+  if {![dict exists $least $name] || [lsearch -exact $restated $name] >= 0} {
+    utl::error FLW 991 "The minimum period of $name in $liberty_file belongs to no clock of the constraints, or comes twice."
+  }
+  set value [dict get $least $name]
+  append written [string range $liberty $rest [expr {[lindex $whole 0] - 1}]] \
+    [string range $liberty {*}$before] $value [string range $liberty {*}$middle] $value \
+    [string range $liberty {*}$after]
+  set rest [expr {[lindex $whole 1] + 1}]
+  lappend restated $name
+  puts "Abstract: minimum period of $name $value at corner $::env(CORNER)"
+}
+append written [string range $liberty $rest end]
+if {[llength $restated] == 0 || [llength $restated] != [dict size $least]} {
+  utl::error FLW 991 "Expected a minimum period for each of the clock pins [dict keys $least] in $liberty_file, found one for [llength $restated]: $restated."
 }
 set channel [open $liberty_file w]
-puts -nonewline $channel $liberty
+puts -nonewline $channel $written
 close $channel
-puts "Abstract: minimum period $least at corner $::env(CORNER)"
 
-# Write the LEF with the slow view, and the registers' mean clock insertion, with which the top lines
-# up its own registers
+# Write the LEF with the slow view, and for a block of one clock its registers' mean clock insertion,
+# with which the top lines up its own registers
+set clocks [all_clocks]
 if {$view == "slow"} {
-  set insertion [mean_clock_arrival [get_name [lindex $clocks 0]]]
-  set channel [open $out/$::env(DESIGN_NAME)_insertion.txt w]
-  puts $channel [format %.3f $insertion]
-  close $channel
-  puts [format "Abstract: registers' mean clock insertion %.1f ps at corner %s" $insertion $::env(CORNER)]
+  if {[llength $clocks] == 1} {
+    set insertion [mean_clock_arrival [get_name [lindex $clocks 0]]]
+    set channel [open $out/$::env(DESIGN_NAME)_insertion.txt w]
+    puts $channel [format %.3f $insertion]
+    close $channel
+    puts [format "Abstract: registers' mean clock insertion %.1f ps at corner %s" $insertion $::env(CORNER)]
+  }
   write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
   puts "Abstract: wrote $out/$::env(DESIGN_NAME).lef"
 }
