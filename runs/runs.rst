@@ -192,6 +192,26 @@ paths into the memories are estimates.
      - 0
      - 1,958
      - 52.44%
+   * - `signoff_4 <signoff_4.rst>`_, 950 MHz
+     - auriga_sch
+     - GDS, sign-off
+     - +29.0
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 6,128
+     - 80.97%
+   * - `signoff_4 <signoff_4.rst>`_, 950 MHz
+     - sch_shard
+     - GDS, sign-off
+     - +40.4
+     - 0
+     - +8.9
+     - n/a
+     - 0
+     - 2,010
+     - 52.91%
 
 The routed rows are the published layouts with sign-off's figures: the shard passes sign-off,
 and the top fails it on setup from the core ports, two memory clock edges and a 2.5% drop (its
@@ -223,3 +243,10 @@ and the layout pictures, is in `signoff_3 <signoff_3.rst>`_.
 
 Release 1.0 (commit a3be797, which replaced c2d4299), with the hand-off views, their check and both
 levels' release runs, is in `release_1_0 <release_1_0.rst>`_.
+
+The 950 MHz grade: the reading of release 1.0's layouts at its period is in
+`grade950_reading <grade950_reading.rst>`_, the timing views' minimum period and wires in
+`shard_views_1 <shard_views_1.rst>`_, the changes that closed the grade, with their figures before
+and after, in `grade950_attempt_1 <grade950_attempt_1.rst>`_, and the run record of both grades in
+`signoff_4 <signoff_4.rst>`_. The 950 MHz rows of the table give sign-off's figures; their
+overflow was not read from those runs.
