@@ -107,7 +107,7 @@ ci:
 	test $$failed -eq 0
 
 # Collect the hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist,
-# parasitics of each sign-off corner and stand-alone constraints of each mode, then check them
+# parasitics of each sign-off corner and stand-alone constraints of each mode and corner, then check them
 # against sign-off. The top's own abstract is written here, one corner a session.
 HANDOFF := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work

@@ -131,7 +131,7 @@ def jobs_for(level, handoff, work, sdc_override=None, only=None):
             for index, macro in enumerate(config.get("macro", [])):
                 if macro["name"] in LEVELS:
                     macros[index] = handoff / f"{macro['name']}_{role}.lib"
-            sdc = sdc_override or handoff / f"{level}_{mode}.sdc"
+            sdc = sdc_override or handoff / f"{level}_{mode}_{corner}.sdc"
             views = [handoff / f"{level}.v", handoff / f"{level}_{corner}.spef", sdc] + macros
             row = {"level": level, "mode": mode, "corner": corner}
             signed_setup, signed_hold, problem = signoff_slacks(level, mode, corner)
@@ -224,7 +224,7 @@ def bad_case(case, handoff, work, tolerance):
     if not target:
         raise setup.SetupError(f"{case} names no '# target: LEVEL MODE CORNER'")
     level, mode, corner = target.groups()
-    original = handoff / f"{level}_{mode}.sdc"
+    original = handoff / f"{level}_{mode}_{corner}.sdc"
     if not original.is_file():
         raise setup.SetupError(f"no hand-off constraints {original}")
     spoiled = work / "cases" / f"{case.stem}.sdc"

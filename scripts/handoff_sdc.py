@@ -36,16 +36,6 @@ def run_session(job):
     return problem
 
 
-def read_arrivals(path):
-    found = {}
-    for line in path.read_text().splitlines():
-        if line.startswith("#"):
-            continue
-        clock, pin, early, late = line.split()
-        found.setdefault(clock, {})[pin] = (float(early), float(late))
-    return found
-
-
 def references(text):
     """{clock: {reference pins}} of every port delay in write_sdc's text."""
     found = {}
@@ -54,64 +44,38 @@ def references(text):
     return found
 
 
-def side(options):
-    """Which clock arrival at the reference pin a delay counts from: late for -max, early for -min."""
-    words = options.split()
-    return "max" if "-max" in words and "-min" not in words else "min" if "-min" in words and "-max" not in words else "both"
-
-
 def resolve(mode, corners, work):
-    """Pick the reference pins of each clock whose arrivals are nearest to each corner's own choice.
+    """Each corner's constraints with sign-off's own reference pin of each clock at that corner.
 
     OpenSTA counts a -max delay from the late arrival at the reference pin and a -min delay from
-    the early one, so each side gets its own register where that brings it closer."""
-    texts, arrivals, chosen = {}, {}, {}
-    sides = set()
+    the early one, but it keeps one delay object for each port and clock edge, and the last
+    -reference_pin given holds for both (Sdc::setInputDelay and setOutputDelay set the pin on the
+    object found by port and clock edge alone). One file for several corners would therefore need
+    one register whose early and late arrivals match sign-off's reference at every corner, and on
+    the 950 MHz shard the nearest such register is 1.7 ps off at TT. Each corner gets its own file,
+    which differs from the others only in its reference pins."""
+    texts, chosen = {}, {}
     for corner, _ in corners:
         stem = work / f"{mode}_{corner}"
         text = stem.with_suffix(".sdc").read_text()
-        arrivals[corner] = read_arrivals(stem.with_suffix(".arrivals"))
         for clock, pins in references(text).items():
             if len(pins) != 1:
                 raise setup.SetupError(f"{mode} {corner}: {clock} has several reference pins {sorted(pins)}")
             chosen.setdefault(clock, {})[corner] = pins.pop()
-
-        def placeholder(match):
-            sides.add((match[1], side(match[2])))
-            return f"-clock [get_clocks {{{match[1]}}}]{match[2]}-reference_pin @{match[1]}@{side(match[2])}@"
-
-        texts[corner] = REFERENCE.sub(placeholder, text)
+        texts[corner] = text
     first = corners[0][0]
+    blank = {corner: sorted(REFERENCE.sub(lambda match: f"-clock [get_clocks {{{match[1]}}}]{match[2]}-reference_pin @", text).splitlines())
+             for corner, text in texts.items()}
     for corner, _ in corners[1:]:
-        if sorted(texts[corner].splitlines()) != sorted(texts[first].splitlines()):
+        if blank[corner] != blank[first]:
             raise setup.SetupError(f"{mode}: the constraints at {corner} differ from those at {first} beyond the reference pins")
-
-    resolved, table = {}, []
-    for clock, which in sorted(sides):
-        picks = chosen[clock]
+    table = []
+    for clock, picks in sorted(chosen.items()):
         if set(picks) != {corner for corner, _ in corners}:
             raise setup.SetupError(f"{mode}: {clock} has a reference pin at {sorted(picks)} only")
-        targets = {corner: arrivals[corner][clock][pin] for corner, pin in picks.items()}
-        candidates = set.intersection(*(set(arrivals[corner][clock]) for corner, _ in corners))
-        indices = {"min": (0,), "max": (1,), "both": (0, 1)}[which]
-
-        def gap(pin, corner):
-            return max(abs(arrivals[corner][clock][pin][index] - targets[corner][index]) for index in indices)
-
-        def cost(pin):
-            return (round(max(gap(pin, corner) for corner, _ in corners), 6), pin not in picks.values(), pin)
-
-        best = min(candidates, key=cost)
-        resolved[clock, which] = best
         for corner, _ in corners:
-            table.append((clock, which, corner, picks[corner], targets[corner][indices[-1]], best,
-                          arrivals[corner][clock][best][indices[-1]], gap(best, corner)))
-    text = texts[first]
-    for (clock, which), pin in resolved.items():
-        text = text.replace(f"-reference_pin @{clock}@{which}@", f"-reference_pin [get_pins {{{pin}}}]")
-    if re.search(r"-reference_pin @", text):
-        raise setup.SetupError(f"{mode}: a reference pin was left unresolved")
-    return text, resolved, table
+            table.append((clock, corner, picks[corner]))
+    return texts, table
 
 
 def main():
@@ -166,26 +130,25 @@ def main():
     if problems:
         raise setup.SetupError("; ".join(problems))
 
-    # Write one stand-alone file a mode
+    # Write one stand-alone file a mode and corner
     for mode, sdcs, _, corners in modes:
-        text, resolved, table = resolve(mode, corners, work)
-        print(f"handoff: {level} {mode} reference pins, arrival in ps (late for max, early for min)")
-        print(f"  {'clock':10} {'delay':5} {'corner':6} {'sign-off pin':48} {'arrival':>8} {'resolved pin':48} {'arrival':>8} {'gap':>6}")
-        for clock, which, corner, pin, time, best, best_time, gap in table:
-            print(f"  {clock:10} {which:5} {corner:6} {pin:48} {time:8.3f} {best:48} {best_time:8.3f} {gap:6.3f}")
+        texts, table = resolve(mode, corners, work)
+        print(f"handoff: {level} {mode} reference pins, sign-off's own at each corner")
+        for clock, corner, pin in table:
+            print(f"  {clock:10} {corner:6} {pin}")
         source = sdcs[0].relative_to(setup.ROOT)
-        header = [
-            f"# {level}, {mode} mode, hand-off constraints",
-            f"# Generated by scripts/handoff_sdc.py from {source} on the final layout. Do not edit.",
-            "# Port budgets count from the clock arrival at a register of the block: -max delays from the",
-            "# late arrival at one, -min delays from the early arrival at another. Each register is the one",
-            "# whose arrival is nearest to sign-off's reference at every corner ("
-            + ", ".join(corner for corner, _ in corners) + ").",
-        ]
-        target = args.out / f"{level}_{mode}.sdc"
-        body = text.rstrip("\n") + "\n\n# Analysis\nset_operating_conditions -analysis_type on_chip_variation\n"
-        target.write_text("\n".join(header) + "\n" + body)
-        print(f"handoff: wrote {target}")
+        for corner, _ in corners:
+            header = [
+                f"# {level}, {mode} mode, {corner} corner, hand-off constraints",
+                f"# Generated by scripts/handoff_sdc.py from {source} on the final layout. Do not edit.",
+                "# Port budgets count from the clock arrival at one register of the block for each clock,",
+                f"# the register nearest to the mean arrival at the port registers at {corner}, as in sign-off:",
+                "# -max delays from its late arrival, -min delays from its early arrival.",
+            ]
+            target = args.out / f"{level}_{mode}_{corner}.sdc"
+            body = texts[corner].rstrip("\n") + "\n\n# Analysis\nset_operating_conditions -analysis_type on_chip_variation\n"
+            target.write_text("\n".join(header) + "\n" + body)
+            print(f"handoff: wrote {target}")
     return 0
 
 

@@ -22,18 +22,4 @@ set_operating_conditions -analysis_type on_chip_variation
 # Write the constraints as the timer holds them
 write_sdc -no_timestamp -digits 6 $out.sdc
 
-# List each register's clock arrival, early and late, for the choice of the reference pins
-set arrivals [open $out.arrivals w]
-puts $arrivals "# corner $corner, time unit [sta::unit_scale_abbreviation time]s"
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} continue
-    puts $arrivals "$name [get_full_name $pin] $early $late"
-  }
-}
-close $arrivals
-puts "handoff: wrote $out.sdc and $out.arrivals"
+puts "handoff: wrote $out.sdc"
