@@ -4,9 +4,10 @@ Integration notes
 Auriga-SCH is delivered as one hard block, ``auriga_sch``, with four copies of the hardened
 partition ``sch_shard`` inside it. You place it as a macro and connect it as described here. The
 port behaviour is in :doc:`interface` and the implementation in :doc:`plan`. Each measured figure
-names the run it comes from: a layout run, or the clean sign-off run of both levels for release
+names the run it comes from: a layout run, the clean sign-off run of both levels for release
 1.0 (``signoff_3``), which also ran the project's own checks and the flat drop check on the same
-layouts.
+layouts, or the run record of both speed grades (``signoff_4``). Figures without a grade are those
+of the 893 MHz grade.
 
 Views
 -----
@@ -40,8 +41,9 @@ missing or was made on other layouts. Views are built, never committed.
      - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
      - one session a corner, from constraints without the port drivers; the shard's in its final
        stage, the top's in ``make handoff-views``
-   * - Constraints, each mode
-     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+   * - Constraints, each mode and sign-off corner
+     - ``<level>_func_SS.sdc``, ``_func_TT``, ``_func_FF``, ``<level>_shift_SS.sdc``, ``_shift_TT``,
+       ``_shift_FF``
      - ``scripts/handoff_sdc.py`` in ``make handoff-views``
    * - Check of the constraints against sign-off
      - ``build/handoff_check/``
@@ -52,14 +54,20 @@ The kit has one set of extraction rules, so the three parasitic files of a level
 The project's constraints count the port budgets from the mean clock arrival at the port registers,
 which a helper of the sign-off installation finds in the layout. The hand-off constraints stand
 alone: the generator times the final layout one corner at a time, as sign-off does, and writes
-every port budget against a named register clock pin. ``-max`` delays count from the late arrival at
-one register and ``-min`` delays from the early arrival at another, each chosen as the register
-nearest the sign-off reference at every corner (within 0.704 ps).
+every port budget against a named register clock pin, the one that sign-off takes at that corner:
+``-max`` delays count from its late arrival and ``-min`` delays from its early arrival. Each corner
+has its own file, because the register nearest to the mean arrival differs between corners; the
+files of a mode differ only in that pin. Release 1.0's hand-off constraints held one file a mode,
+with ``-max`` delays against one register and ``-min`` delays against another, but OpenSTA keeps
+one reference pin for each port and clock edge, the last one given, so its ``-min`` delays counted
+from the ``-max`` register as well. The check passed there within 0.704 ps; at 950 MHz the same
+form missed by 3.2 ps of hold at TT, and the files of one corner match sign-off exactly.
 
 ``make handoff-check`` reads each level's hand-off views alone in a fresh timer session for every
 mode and sign-off corner, and compares the worst setup and hold slack with the sign-off run's. Every
-one of the twelve sessions was within 1 ps in the release run (``release_1_0``), and the check failed
-as required on a copy of the shard's constraints with one port budget taken out. Time the block as
+one of the twelve sessions of the 950 MHz grade was within 0.001 ps in ``make handoff GRADE=950``
+on the layouts of ``signoff_4``, and the check failed as required on a copy of the shard's
+constraints with one port budget taken out. Time the block as
 sign-off does:
 
 - Load a copy of the kit's sequential Liberty with the ``when`` condition of the clock gate's
@@ -74,6 +82,73 @@ The kit set-up script (``flow/kit_setup.sh``) copies the ASAP7 platform into the
 deletes the withdrawn ``fakeram_256x128`` views. Run it as ``make kit`` before your own flow, and
 use the same copy, so that no 256x128 instance can enter the chip. :doc:`rebank` lists every memory
 macro.
+
+Speed grades
+------------
+
+The block comes in two speed grades of ``sched_clk``, built from the same RTL: 893 MHz
+(1.1198 ns), the default build and the grade of release 1.0, and 950 MHz (1.0526 ns), built with
+``GRADE=950`` into ``build/grade950/`` and signed off as ``sch_shard-950`` and ``auriga_sch-950``.
+Each grade has its own synthesis and layout, so take the views of the grade that you integrate:
+``make handoff GRADE=950`` writes them to ``build/grade950/handoff/`` under the same names.
+``bus_clk``, the shift period, the port budgets outside the block, the outline, the pins, the bumps
+and the scan chains are the same at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 893 MHz (``signoff_3``)
+     - 950 MHz (``signoff_4``)
+   * - ``sched_clk`` period
+     - 1.1198 ns
+     - 1.0526 ns
+   * - Throughput, required and measured
+     - at least 1,190, 1,190.6 M events/s
+     - at least 1,266, 1,266.6 M events/s
+   * - Left inside the block, ``core_*`` ports
+     - 470.8 ps
+     - 403.6 ps
+   * - Left inside, ``nic_*`` and the ``sched_clk`` scan bits
+     - 635.8 ps
+     - 568.6 ps
+   * - ``sched_rst_n`` maximum delay to the synchronizer
+     - 1,119.8 ps
+     - 1,052.6 ps
+   * - Mean ``sched_clk`` arrival at the port registers, SS
+     - 384.4 ps
+     - 422.5 ps, port register skew 12.7 ps
+   * - Mean ``bus_clk`` arrival at the bus registers, SS
+     - 230.4 ps
+     - 237.4 ps
+   * - Top's sign-off, setup (SS) and hold (FF)
+     - +38.7 ps, +8.3 ps
+     - +29.0 ps (``core_rel_valid[6]``), +9.0 ps (``pbus_in[494]``)
+   * - Flat timing across the hierarchy, setup (SS) and hold (FF)
+     - +31.3 ps, +2.9 ps
+     - +30.4 ps, +5.2 ps
+   * - Power at the workload
+     - 342.2 mW
+     - 359.0 mW, 75.03 mW a shard
+   * - Static drop, top's sign-off check
+     - 1.36% (VDD), 1.45% (VSS)
+     - 1.44% (VDD), 1.52% (VSS)
+   * - Static drop over both levels, flat
+     - 1.647% (VDD), 1.755% (VSS)
+     - 1.747% (VDD), 1.850% (VSS)
+
+Inside the block, each shard's ports keep 616 ps for the top's wires and pin buffers at both
+grades, and the shard has the rest of the period: 503.8 ps at 893 MHz and 436.6 ps at 950 MHz.
+The top delays each shard's clock pin so that the shard's registers and the top's meet in time.
+
+The Liberty views of both levels state on each clock pin the minimum period that the level's own
+register paths allow at that corner, on the final layout's wires: the period less the worst setup
+slack of those paths. Port paths are left out, because you time them through the views' setup and
+clock-to-output arcs. The shard's slow view states 1,089.16 ps at 893 MHz and 1,016.83 ps at
+950 MHz, so the top's minimum-period item passes by 30.6 ps and 35.8 ps (``signoff_4``); the top's
+slow view of the 950 MHz grade states 1,005.73 ps on ``sched_clk`` and 811.71 ps on ``bus_clk``
+(``make handoff GRADE=950`` on the layouts of ``signoff_4``). Release 1.0's views stated the period
+less 4 ppm, a figure of the view writer's own (``shard_views_1``).
 
 Outline and pins
 ----------------
@@ -366,11 +441,10 @@ Open items
        at the shard's ports. Mutant 13, the write enable of link store bank 1 held at 1, is not
        proved and stays listed.
      - ``signoff_3``, ``mutants_1``
-   * - Minimum period in the shard's slow timing view
-     - 1.119796 ns against the 1.1198 ns period, so the top's min-period item passes by 0.005 ps.
-       The shard meets setup inside with +34.8 ps at that period, but the view leaves you no
-       margin.
-     - ``signoff_3``
+   * - Throughput of the 950 MHz grade
+     - 316.68 M events/s a shard against 316.5, and 1,266.6 at the top against 1,266: the margin
+       is 0.06% and 0.05%
+     - ``signoff_4``
    * - Memory timing and power
      - Estimates, from typical views only
      - all runs

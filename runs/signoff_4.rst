@@ -228,11 +228,43 @@ Drawn by the final stage of each layout: ``doc/images/sch_shard_950_place.png``,
 ``sch_shard_950_route.png``, ``auriga_sch_950_place.png`` and ``auriga_sch_950_route.png`` for
 the 950 MHz grade, beside the 893 MHz grade's pictures under the same names without ``_950``.
 
+Hand-off views, 950 MHz grade
+-----------------------------
+
+``make handoff GRADE=950`` ran in the working tree after the run above (14:02 to 14:09 UTC). It
+built every view and failed its check on the shard: the constraints, one file a mode with ``-min``
+delays against one register and ``-max`` delays against another, missed sign-off's hold by more
+than 1 ps at two corners::
+
+    sch_shard   func   SS           0.040395  0.020585       0.040395  0.021685     +0.000    +1.100  FAIL
+    sch_shard   func   TT           0.153591  0.012383       0.154278  0.015555     +0.687    +3.172  FAIL
+    check: 8 of 12 passed
+
+The worst hold path at TT, ``scan_in[0]`` to ``u_free.free_bits[307]``, counted its ``-min``
+budget from the ``-max`` register's early clock arrival, 139.5 ps, where sign-off counted it from
+its own reference at 136.4 ps: OpenSTA keeps one reference pin for each port and clock edge, the
+last one given. With one file a mode and corner, each holding sign-off's reference register of that
+corner (3ac8fd8), the constraints were written again and ``make handoff-check GRADE=950`` passed
+(119 s)::
+
+    level       mode   corner sign-off setup      hold hand-off setup      hold diff setup diff hold  result
+    sch_shard   func   SS           0.040395  0.020585       0.040395  0.020585     +0.000    +0.000  pass
+    sch_shard   func   TT           0.153591  0.012383       0.153591  0.012383     +0.000    +0.000  pass
+    sch_shard   func   FF           0.202259  0.008920       0.202259  0.008920     +0.000    +0.000  pass
+    sch_shard   shift  SS           8.987795  0.020585       8.987796  0.020585     +0.001    +0.000  pass
+    auriga_sch  func   SS           0.028958  0.022555       0.028958  0.022555     +0.000    +0.000  pass
+    auriga_sch  func   FF           0.195327  0.008964       0.195327  0.008964     +0.000    +0.000  pass
+    check: 12 of 12 passed
+    check: case handoff_missing_budget.sed failed the check on its missing constraint, as it must
+
+(Six of the twelve rows are shown; the others differ by 0.000 ps.) The top's 950 MHz slow view
+states 1,005.73 ps on ``sched_clk`` and 811.71 ps on ``bus_clk``, and the shard's 1,016.83 ps.
+
 Not run here
 ------------
 
-- The hand-off views and their check were built from these layouts only at 950 MHz, in the working
-  tree after the run above; both grades' hand-off runs are in ``release_1_1``.
+- The 893 MHz grade's hand-off views were not built from these layouts in the working tree; both
+  grades' hand-off runs are in ``release_1_1``.
 - The proofs of the surviving mutants and the protocol models were not run again; the shard's
   RTL is the one of ``mutants_1``.
 - The 893 MHz run's report lines are not kept here; the same checks ran again in ``release_1_1``.
