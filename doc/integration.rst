@@ -65,9 +65,9 @@ form missed by 3.2 ps of hold at TT, and the files of one corner match sign-off 
 
 ``make handoff-check`` reads each level's hand-off views alone in a fresh timer session for every
 mode and sign-off corner, and compares the worst setup and hold slack with the sign-off run's. Every
-one of the twelve sessions of the 950 MHz grade was within 0.001 ps in ``make handoff GRADE=950``
-on the layouts of ``signoff_4``, and the check failed as required on a copy of the shard's
-constraints with one port budget taken out. Time the block as
+one of the twelve sessions of each grade was within 0.001 ps in the release run of release 1.1
+(``release_1_1``), and the check failed as required on a copy of the shard's constraints with one
+port budget taken out. Time the block as
 sign-off does:
 
 - Load a copy of the kit's sequential Liberty with the ``when`` condition of the clock gate's

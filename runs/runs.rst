@@ -250,3 +250,6 @@ The 950 MHz grade: the reading of release 1.0's layouts at its period is in
 and after, in `grade950_attempt_1 <grade950_attempt_1.rst>`_, and the run record of both grades in
 `signoff_4 <signoff_4.rst>`_. The 950 MHz rows of the table give sign-off's figures; their
 overflow was not read from those runs.
+
+Release 1.1 (commit f26fd4e), with both grades' clean sign-off, hand-off views, their check and the
+release runs of both levels at each grade, is in `release_1_1 <release_1_1.rst>`_.
