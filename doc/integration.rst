@@ -98,8 +98,8 @@ and the scan chains are the same at both grades.
    :header-rows: 1
 
    * - Figure
-     - 893 MHz (``signoff_3``)
-     - 950 MHz (``signoff_4``)
+     - 893 MHz
+     - 950 MHz
    * - ``sched_clk`` period
      - 1.1198 ns
      - 1.0526 ns
@@ -116,26 +116,36 @@ and the scan chains are the same at both grades.
      - 1,119.8 ps
      - 1,052.6 ps
    * - Mean ``sched_clk`` arrival at the port registers, SS
-     - 384.4 ps
+     - 407.8 ps, port register skew 22.1 ps
      - 422.5 ps, port register skew 12.7 ps
    * - Mean ``bus_clk`` arrival at the bus registers, SS
-     - 230.4 ps
+     - 251.9 ps
      - 237.4 ps
    * - Top's sign-off, setup (SS) and hold (FF)
-     - +38.7 ps, +8.3 ps
+     - +35.0 ps (``core_rel_valid[0]``), +10.3 ps (``core_rel_flow[84]``)
      - +29.0 ps (``core_rel_valid[6]``), +9.0 ps (``pbus_in[494]``)
    * - Flat timing across the hierarchy, setup (SS) and hold (FF)
-     - +31.3 ps, +2.9 ps
+     - +33.6 ps, +7.1 ps
      - +30.4 ps, +5.2 ps
+   * - Shift mode setup at SS (``sched_rst_n``)
+     - +905.3 ps
+     - +810.4 ps
    * - Power at the workload
-     - 342.2 mW
+     - 342.6 mW, 71.75 mW a shard
      - 359.0 mW, 75.03 mW a shard
    * - Static drop, top's sign-off check
      - 1.36% (VDD), 1.45% (VSS)
      - 1.44% (VDD), 1.52% (VSS)
    * - Static drop over both levels, flat
-     - 1.647% (VDD), 1.755% (VSS)
+     - 1.651% (VDD), 1.760% (VSS)
      - 1.747% (VDD), 1.850% (VSS)
+
+Both columns come from the release run of release 1.1 (``release_1_1``), whose figures equal the
+run record of ``signoff_4``. The sections below give the 893 MHz grade's figures of release 1.0
+(``signoff_3``, ``top_route_2``) where they name those runs; the top's 893 MHz layout of release 1.1
+differs from release 1.0's through the changes of ``grade950_attempt_1`` (timing views on wires,
+the shards' clocks lined up with the top's, hold buffers taken off setup paths), so for release 1.1
+its figures are those of the table above.
 
 Inside the block, each shard's ports keep 616 ps for the top's wires and pin buffers at both
 grades, and the shard has the rest of the period: 503.8 ps at 893 MHz and 436.6 ps at 950 MHz.
