@@ -53,6 +53,7 @@ endef
 
 # Inputs and results of each level's placement, for its stamp
 layout_common_inputs = $(LAYOUT_ROOT)/flow/flow.mk $(LAYOUT_ROOT)/flow/kit_setup.sh $(LAYOUT_ROOT)/tools/tools.mk \
+    $(wildcard $(LAYOUT_ROOT)/tools/*.tcl) \
     $(filter-out $(layout_route_scripts),$(wildcard $(LAYOUT_SCRIPTS)/*)) $(wildcard /opt/signoff/sdc.tcl)
 layout_stamp_inputs = $(LAYOUT_ROOT)/$(BUILD_DIR)/synth/$(1).v $(LAYOUT_ROOT)/flow/$(1)/config.mk \
     $(call layout_sdc,$(1)) $(wildcard $(dir $(call layout_sdc,$(1)))$(1)_*.sdc) $(call layout_sdc_sources,$(1)) \

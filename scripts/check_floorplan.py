@@ -24,6 +24,7 @@ LEVELS = {
                  ("scan_*", "bottom")],
         "chains": {index: "sched_clk" for index in range(8)},
         "plain_flops": [],
+        "spare_clocks": ["sched_clk"],
     },
     "auriga_sch": {
         "max_layer": "M7",
@@ -39,8 +40,11 @@ LEVELS = {
                        [(9, "bus_clk"), (10, "bus_clk")]),
         "block_chains": (11, 8),
         "plain_flops": ["*u_rst_sync.stage1*"],
+        "spare_clocks": ["sched_clk", "bus_clk"],
     },
 }
+
+SPARE_PREFIX = "spare_"
 
 results = []
 
@@ -446,11 +450,35 @@ def check_scan(plan, design, macros):
 
     scan_flops = {name for name, component in design["components"].items()
                   if component["master"].startswith("SDF")}
+    spares = {name: component for name, component in design["components"].items()
+              if name.startswith(SPARE_PREFIX)}
     plain = [name for name, component in design["components"].items()
-             if re.match(r"^DFF", component["master"])]
+             if re.match(r"^DFF", component["master"]) and name not in spares]
     allowed = [name for name in plain if any(fnmatch.fnmatchcase(name, pattern) for pattern in plan["plain_flops"])]
     report("scan_flops", len(plain) == len(allowed) == len(plan["plain_flops"]),
            f"{len(scan_flops)} scan flops, plain flops {plain[:5]}")
+
+    # Count spares apart: each input on its group's tie cell, a flop's clock from a clock port
+    loose = []
+    spare_flops = 0
+    for name, component in sorted(spares.items()):
+        master = component["master"]
+        for pin, direction in macros[master]["pins"].items():
+            if direction != "INPUT":
+                continue
+            net = pin_net.get((name, pin))
+            if pin == "CLK":
+                spare_flops += 1
+                if clock_of(name) not in plan["spare_clocks"]:
+                    loose.append(f"{name}/CLK on {clock_of(name)}")
+                continue
+            source = driver(net) if net else None
+            if source is None or not design["components"].get(source[0], {}).get("master", "").startswith("TIELO"):
+                loose.append(f"{name}/{pin} on {net}")
+        if master.startswith("SDF"):
+            loose.append(f"{name} is a scan flop")
+    report("spare_cells", bool(spares) and not loose,
+           f"{len(spares)} spare cells, {spare_flops} of them flops, none on a chain; untied: {loose[:5]}")
 
     stitched = set()
     problems = []

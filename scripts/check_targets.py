@@ -16,6 +16,14 @@ PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAP)")
 TAP = re.compile(r"^TAPCELL")
 SHARDS = ["u_shard0", "u_shard1", "u_shard2", "u_shard3"]
 
+# Spare groups, and the cells that the flow adds, which the groups do not serve
+SPARE = re.compile(r"^spare_([a-z]+)_(\d+)_")
+SPARE_REACH_UM = 16.0
+ADDED = re.compile(r"^(input|output|rebuffer|split|load_slew|max_length|remap|wire|hold|clkbuf|clkload|clknet|"
+                   r"memory_clock|delay|port_buffer|PHY_EDGE|TAP_)")
+TIE = re.compile(r"^TIE(HI|LO)")
+BUS_FLOP = "u_pbus.stage"
+
 
 class Missing(Exception):
     pass
@@ -222,6 +230,49 @@ def main():
             return "%.1f%% (%d of %d)" % (share, cells["slvt_cells"], cells["logic_cells"]), share <= 32.0
         return check
 
+    def spares(name, path, kinds):
+        # Spare cells and their area against the level's own logic, and the farthest logic cell of
+        # each kind from the nearest group of that kind
+        def check():
+            figures = level(name, path)
+            units = figures["units"]
+            groups = {}
+            spare_area = 0.0
+            logic_area = 0.0
+            served = {kind: [] for kind in kinds}
+            for cell, master, x, y, _ in figures["components"]:
+                if PHYSICAL.match(master) or TAP.match(master) or master not in sizes or master == "sch_shard" \
+                        or not master.endswith(("_R", "_L", "_SL")):
+                    continue
+                width, height = sizes[master]
+                centre = (x / units + width / 2, y / units + height / 2)
+                match = SPARE.match(cell)
+                if match:
+                    groups.setdefault(match.groups(), []).append(centre)
+                    spare_area += width * height
+                    continue
+                logic_area += width * height
+                if ADDED.match(cell) or TIE.match(master):
+                    continue
+                kind = "bus" if BUS_FLOP in cell and "bus" in kinds else "logic"
+                served[kind].append(centre)
+            if not groups or logic_area == 0:
+                raise Missing("no spare groups or no logic in %s" % path)
+            cells = sum(len(members) for members in groups.values())
+            texts = ["%d cells in %d groups, %.1f um2, %.2f%% of the logic area" % (
+                cells, len(groups), spare_area, 100.0 * spare_area / logic_area)]
+            passed = True
+            for kind in kinds:
+                sites = [(sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members))
+                         for (group_kind, _), members in groups.items() if group_kind == kind]
+                if not sites or not served[kind]:
+                    raise Missing("no %s groups or no %s cells in %s" % (kind, kind, path))
+                farthest = max(min(abs(x - sx) + abs(y - sy) for sx, sy in sites) for x, y in served[kind])
+                texts.append("%s %d groups, farthest cell %.1f um" % (kind, len(sites), farthest))
+                passed = passed and farthest <= SPARE_REACH_UM
+            return "; ".join(texts), passed
+        return check
+
     def clocks(name, candidates):
         def check():
             path, figures = newest_report(name, candidates)
@@ -263,6 +314,8 @@ def main():
     judge("outline aspect", "1.8 to 2.2", outline)
     judge("SLVT share, shard", "32%", slvt("shard", args.shard_def))
     judge("SLVT share, top", "32%", slvt("top", args.top_def))
+    judge("spare cells, shard", "16 um reach", spares("shard", args.shard_def, ["logic"]))
+    judge("spare cells, top", "16 um reach", spares("top", args.top_def, ["logic", "bus"]))
     judge("clock at port registers, shard", "figures", clocks("sch_shard", args.shard_report))
     judge("clock at port registers, top", "figures", clocks("auriga_sch", args.top_report))
     judge("IR drop, both levels", "3%", ir_sum)

@@ -114,10 +114,12 @@ def main():
 
     # Trace every chain
     lengths = []
+    stitched = set()
     status = 0
     for chain in range(args.chains):
         length, flops, end = trace(instances, "scan_in[%d]" % chain, blocks)
         lengths.append(length)
+        stitched.update(flops)
         if end != "scan_out[%d]" % chain:
             print("chains: FAIL, chain %d ends at %s after %d flops" % (chain, end, length), flush=True)
             status = 1
@@ -131,6 +133,18 @@ def main():
             with open(args.output, "w") as handle:
                 handle.write(text[:begin] + body + text[finish:])
             print("chains: cut chain %d at the scan input of %s into %s" % (chain, name, args.output), flush=True)
+
+    # Check that every scan flop is stitched, and count the spare flops apart
+    scan_flops = [index for index, (cell, name, _, _, _) in enumerate(instances) if cell.startswith("SDF")]
+    loose = [instances[index][1] for index in scan_flops if index not in stitched]
+    spares = [name for cell, name, _, _, _ in instances
+              if cell.startswith("DFF") and name.lstrip("\\").startswith("spare_")]
+    if loose:
+        print("chains: FAIL, %d scan flops on no chain, such as %s" % (len(loose), ", ".join(loose[:3])), flush=True)
+        status = 1
+    else:
+        print("chains: all %d scan flops stitched" % len(scan_flops), flush=True)
+    print("chains: %d spare flops, on no chain" % len(spares), flush=True)
 
     # Compare with the layout's report
     if args.report:

@@ -72,11 +72,30 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 export SCAN_CHAINS = sched_clk:9:0 bus_clk:2:9
 export SCAN_BLOCK_CHAINS = sch_shard:8:11
 export SCAN_CHAIN_LIMIT = 600
 export SCAN_PORTS_AT_CHAINS = 1
+
+# Spare cells, a group wherever logic lies farther than the reach from one (doc/plan.rst, Spare cells).
+# The bus stages get groups of their own on bus_clk.
+export SPARE_KINDS = logic bus
+export SPARE_VT = R
+# The plan's reach is 16 um. Groups aim 2 um inside it, since repair and legalization moved a top
+# cell 2.1 um farther from its group in one run.
+export SPARE_REACH = 14
+export SPARE_LOGIC_CELLS = *
+# Groups serve the synthesized logic. The buffers that placement adds on ports and long wires
+# are left out, because a functional change does not start there.
+export SPARE_BUFFERS = input* output* rebuffer* split* load_slew* max_length* remap* wire*
+export SPARE_LOGIC_EXCLUDE = *u_pbus.stage* $(SPARE_BUFFERS)
+export SPARE_LOGIC_CLOCK = sched_clk
+export SPARE_LOGIC_GROUP = DFFHQNx1 AND2x2 AND2x2 INVx1 INVx1 BUFx2 NAND2xp5 NOR2xp33 OR2x2 AOI21xp5 \
+    OAI21xp5 AO21x1 XOR2xp5
+export SPARE_BUS_CELLS = *u_pbus.stage*
+export SPARE_BUS_CLOCK = bus_clk
+export SPARE_BUS_GROUP = DFFHQNx1 DFFHQNx1 INVx1 BUFx2
 
 # Routing
 export MIN_ROUTING_LAYER = M2

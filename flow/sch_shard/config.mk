@@ -70,9 +70,24 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 export SCAN_CHAINS = sched_clk:8:0
 export SCAN_CHAIN_LIMIT = 600
+
+# Spare cells, a group wherever logic lies farther than the reach from one (doc/plan.rst, Spare cells)
+export SPARE_KINDS = logic
+export SPARE_VT = R
+# The plan's reach is 16 um. Groups aim 2 um inside it, since repair and legalization moved a cell
+# 2.1 um farther from its group in one run.
+export SPARE_REACH = 14
+export SPARE_LOGIC_CELLS = *
+# Groups serve the synthesized logic. The buffers that placement adds on ports and long wires
+# are left out, because a functional change does not start there.
+export SPARE_BUFFERS = input* output* rebuffer* split* load_slew* max_length* remap* wire*
+export SPARE_LOGIC_EXCLUDE = $(SPARE_BUFFERS)
+export SPARE_LOGIC_CLOCK = sched_clk
+export SPARE_LOGIC_GROUP = DFFHQNx1 AND2x2 AND2x2 INVx1 INVx1 BUFx2 NAND2xp5 NOR2xp33 OR2x2 AOI21xp5 \
+    OAI21xp5 AO21x1 XOR2xp5
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -82,6 +97,9 @@ export MAX_ROUTING_LAYER = M5
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
+# Give slack beyond each repair's target back as area, which holds the 950 MHz shard to its
+# utilization band with the spare cells in
+export LAYOUT_REPAIR_SETTINGS = $(PROJECT_ROOT)/tools/repair_settings.tcl
 export SCAN_ENABLE_PORT = scan_en
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 

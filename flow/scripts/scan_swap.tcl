@@ -68,3 +68,8 @@ foreach name $skipped {
 if {$skip_pattern != "" && [llength $skipped] == 0} {
   utl::error FLW 914 "No flop matches $skip_pattern."
 }
+
+# Store the level's repair settings in the design, where every later stage reads them
+if {[info exists ::env(LAYOUT_REPAIR_SETTINGS)]} {
+  source $::env(LAYOUT_REPAIR_SETTINGS)
+}
