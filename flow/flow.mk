@@ -7,6 +7,10 @@ LAYOUT_WORK ?= $(LAYOUT_ROOT)/$(BUILD_DIR)/layout_work
 LAYOUT_SCRIPTS := $(LAYOUT_ROOT)/flow/scripts
 LAYOUT_THREADS ?= 4
 LAYOUT_VIEWER ?= openroad
+# The final stage extracts and times the layout with the stock OpenROAD, as sign-off does: the
+# router's own build extracts with another engine, which reads no cut resistance and gave the shard
+# 7.7% more wire capacitance, and its timer takes the other branch of the port-budget helper.
+LAYOUT_TIMER ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 
 # Run the stock flow on one level: $(call layout_flow,LEVEL,TARGETS)
@@ -118,7 +122,7 @@ layout_scripts_cts = cts_prepare.tcl cts_repair.tcl stage_report.tcl read_constr
 layout_scripts_grt = stage_report.tcl grt_repair.tcl
 layout_scripts_route = route_gate.tcl route_eco.tcl route_clean.tcl
 layout_scripts_final = final_report.tcl stage_report.tcl gds_pins.py route_image.tcl write_abstract.tcl layer_rc.tcl \
-    abstract_pins.py
+    abstract_pins.py extract_spef.tcl corner_timing.tcl
 layout_route_scripts = $(addprefix $(LAYOUT_SCRIPTS)/,$(sort $(filter-out read_constraints.tcl, \
     $(foreach stage,$(layout_stages),$(layout_scripts_$(stage))))))
 
@@ -127,6 +131,7 @@ layout_outputs_cts = $(call layout_results,$(1))/4_cts.odb $(LAYOUT_OUT)/$(1)/ct
 layout_outputs_grt = $(call layout_results,$(1))/5_1_grt.odb $(LAYOUT_OUT)/$(1)/grt.rpt
 layout_outputs_route = $(call layout_results,$(1))/5_route.odb $(LAYOUT_OUT)/$(1)/route.rpt
 layout_outputs_final = $(addprefix $(LAYOUT_OUT)/$(1)/,final.rpt final/$(1).def final/$(1).gds final/$(1).v) \
+    $(foreach mode,$(layout_timing_modes),$(foreach corner,SS TT FF,$(LAYOUT_OUT)/$(1)/timing/$(mode)_$(corner).rpt)) \
     $(layout_views_final_$(1))
 layout_views_final_sch_shard = $(addprefix $(LAYOUT_OUT)/sch_shard/,sch_shard.lef sch_shard_slow.lib sch_shard_insertion.txt \
     sch_shard_typical.lib sch_shard_fast.lib)
@@ -138,7 +143,7 @@ layout_stage_stamp = python3 $(LAYOUT_SCRIPTS)/stamp.py $(3) --name $(1)-$(2) --
     --inputs $(LAYOUT_OUT)/$(1)/$(layout_previous_$(2)).sha256 $(LAYOUT_ROOT)/flow/$(1)/config.mk \
     $(LAYOUT_ROOT)/flow/flow.mk $(call layout_sdc,$(1)) $(call layout_sdc_sources,$(1)) \
     $(addprefix $(LAYOUT_SCRIPTS)/,$(layout_scripts_$(2))) \
-    $(if $(filter final,$(2)),$(layout_gds_inputs_$(1))) \
+    $(if $(filter final,$(2)),$(layout_gds_inputs_$(1)) $(call layout_timing_inputs,$(1))) \
     --text "$$($(OPENROAD_EXE) -version 2>&1 | tail -1)" --text "threads $(LAYOUT_THREADS)" \
     --text "grade $(GRADE)"
 layout_gds_inputs_auriga_sch = $(LAYOUT_OUT)/sch_shard/final/sch_shard.gds
@@ -182,9 +187,21 @@ layout-route-%:
 	    > $(LAYOUT_OUT)/$*/route.rpt
 	cat $(LAYOUT_OUT)/$*/route.rpt
 
+# Modes and cut resistances of the final timing, which times each mode and corner in a session
+# of its own as sign-off does. The resistances are the platform's via values in ohms, V9 as V8.
+layout_timing_modes = func shift
+layout_cut_resistance = V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+layout_timing_helper = /opt/signoff/sdc.tcl
+layout_timing_inputs = $(foreach mode,$(layout_timing_modes),$(LAYOUT_ROOT)/constraints/$(1)_$(mode).sdc) \
+    $(wildcard $(layout_timing_helper))
+layout_timing_vars = TIMING_EXE=$(LAYOUT_TIMER) TIMING_HELPER=$(layout_timing_helper) GRADE=$(or $(GRADE),893) \
+    TIMING_MODES="$(foreach mode,$(layout_timing_modes),$(mode) $(LAYOUT_ROOT)/constraints/$(1)_$(mode).sdc)" \
+    EXTRACT_CUT_RESISTANCE="$(layout_cut_resistance)"
+
 # Time the extracted layout, stream it and publish the final files
 layout-final-%:
-	$(call layout_flow,$*,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds $(call layout_stage_vars,$*,final))
+	$(call layout_flow,$*,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds $(call layout_stage_vars,$*,final) \
+	    $(call layout_timing_vars,$*))
 	mkdir -p $(LAYOUT_OUT)/$*/final
 	cp $(call layout_results,$*)/6_final.def $(LAYOUT_OUT)/$*/final/$*.def
 	cp $(call layout_results,$*)/6_final.v $(LAYOUT_OUT)/$*/final/$*.v

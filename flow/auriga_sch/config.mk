@@ -106,6 +106,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
                         $(SHARD_VIEWS)/sch_shard_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                         $(SHARD_VIEWS)/sch_shard_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                           $(SHARD_VIEWS)/sch_shard_typical.lib
 export HOLD_SLACK_MARGIN = 10
 
 # Repair setup after the tree with a margin, because the port paths into the crossbars lost about

@@ -96,6 +96,7 @@ export MAX_ROUTING_LAYER = M5
 # Timing repair after placement, at the slow and the fast corner
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 # Give slack beyond each repair's target back as area, which holds the 950 MHz shard to its
 # utilization band with the spare cells in
