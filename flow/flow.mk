@@ -19,10 +19,19 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(LAYOUT_WORK)/$(1) \
     NUM_CORES=$(LAYOUT_THREADS) \
     OPENROAD_EXE=$(OPENROAD_EXE) \
+    $(if $(layout_dont_use_$(1)),DONT_USE_CELLS="$(layout_dont_use_$(1))") \
     -o $(call layout_results,$(1))/1_2_yosys.v \
     -o $(call layout_results,$(1))/1_2_yosys.sdc \
     $(2)
 layout_results = $(LAYOUT_WORK)/$(1)/results/asap7/$(1)/base
+
+# Cells that the flow may not choose in the shard, in place of the platform's list, which bars
+# every xp cell: the shard frees the kit's delay cells (HB1xp67 to HB4xp67) for hold padding,
+# because strings of BUFx2 padded its memory and scan paths, and a delay cell gives about twice
+# the delay for its area at FF
+layout_dont_use_sch_shard = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* \
+    MAJI*xp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* XNOR*xp*_ASAP7* \
+    XOR*xp*_ASAP7* SDF* ICG*
 layout_reports = $(LAYOUT_WORK)/$(1)/reports/asap7/$(1)/base
 layout_logs = $(LAYOUT_WORK)/$(1)/logs/asap7/$(1)/base
 
@@ -51,7 +60,7 @@ define layout_report
 	$(call layout_flow,$(1),run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/place_report.tcl \
 	    RUN_LOG_NAME_STEM=place_report LAYOUT_OUT=$(LAYOUT_OUT)/$(1))
 	cd $(LAYOUT_OUT)/$(1) && QT_QPA_PLATFORM=offscreen LAYOUT_OUT=$(LAYOUT_OUT)/$(1) \
-	    LAYOUT_IMAGE=$(call layout_image,$(1),place) \
+	    LAYOUT_IMAGE=$(call layout_image,$(1),place) LAYOUT_SPARE_IMAGE=$(call layout_image,$(1),spares) \
 	    $(LAYOUT_VIEWER) -no_init -exit $(LAYOUT_SCRIPTS)/place_image.tcl
 endef
 

@@ -24,3 +24,14 @@ set die [$block getDieArea]
 set longer [expr {max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron])}]
 save_image -resolution [expr {min($longer / 1200.0, 0.25)}] $::env(LAYOUT_IMAGE)
 puts "Placement picture: wrote $::env(LAYOUT_IMAGE)"
+
+# Draw the spare groups alone, with the macros and ports around them
+if {[info exists ::env(LAYOUT_SPARE_IMAGE)]} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  save_image -resolution [expr {min($longer / 1200.0, 0.25)}] $::env(LAYOUT_SPARE_IMAGE)
+  puts "Placement picture: wrote $::env(LAYOUT_SPARE_IMAGE)"
+}
