@@ -128,7 +128,7 @@ layout_previous_grt = cts
 layout_previous_route = grt
 layout_previous_final = route
 layout_scripts_cts = cts_prepare.tcl cts_repair.tcl stage_report.tcl read_constraints.tcl
-layout_scripts_grt = stage_report.tcl grt_repair.tcl
+layout_scripts_grt = stage_report.tcl grt_repair.tcl grt_design.tcl
 layout_scripts_route = route_gate.tcl route_eco.tcl route_clean.tcl
 layout_scripts_final = final_report.tcl stage_report.tcl gds_pins.py route_image.tcl write_abstract.tcl layer_rc.tcl \
     abstract_pins.py extract_spef.tcl corner_timing.tcl

@@ -82,9 +82,9 @@ export SCAN_PORTS_AT_CHAINS = 1
 # The bus stages get groups of their own on bus_clk.
 export SPARE_KINDS = logic bus
 export SPARE_VT = R
-# The plan's reach is 16 um. Groups aim 2 um inside it, since repair and legalization moved a top
-# cell 2.1 um farther from its group in one run.
-export SPARE_REACH = 14
+# The plan's reach is 16 um. Groups aim 2.5 um inside it, since repair and legalization moved a top
+# cell 2.5 um farther from its group in one run (16.5 um at an aim of 14 um).
+export SPARE_REACH = 13.5
 export SPARE_LOGIC_CELLS = *
 # Groups serve the synthesized logic. The buffers that placement adds on ports and long wires
 # are left out, because a functional change does not start there.

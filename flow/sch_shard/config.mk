@@ -77,8 +77,8 @@ export SCAN_CHAIN_LIMIT = 600
 # Spare cells, a group wherever logic lies farther than the reach from one (doc/plan.rst, Spare cells)
 export SPARE_KINDS = logic
 export SPARE_VT = R
-# The plan's reach is 16 um. Groups aim 2 um inside it, since repair and legalization moved a cell
-# 2.1 um farther from its group in one run.
+# The plan's reach is 16 um. Groups aim 2 um inside it, since repair and legalization moved a shard
+# cell at most 1.1 um farther from its group in the runs with spare cells.
 export SPARE_REACH = 14
 export SPARE_LOGIC_CELLS = *
 # Groups serve the synthesized logic. The buffers that placement adds on ports and long wires
@@ -113,7 +113,8 @@ export CLOCK_WIRE_LAYER = M5
 export MACRO_CLOCK_PINS = fakeram_256x64/clk fakeregfile_128x64/wclk fakeregfile_128x64/rclk
 
 # Global and detailed routing
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/stage_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_design.tcl
+export GRT_DESIGN_MARGIN = 10
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_gate.tcl
 export ROUTE_SETUP_LIMIT = 15
 # Nets that the router leaves with violations are routed again from scratch, at most three rounds:

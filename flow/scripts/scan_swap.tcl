@@ -70,6 +70,6 @@ if {$skip_pattern != "" && [llength $skipped] == 0} {
 }
 
 # Store the level's repair settings in the design, where every later stage reads them
-if {[info exists ::env(LAYOUT_REPAIR_SETTINGS)]} {
+if {[info exists ::env(LAYOUT_REPAIR_SETTINGS)] && $::env(LAYOUT_REPAIR_SETTINGS) ne ""} {
   source $::env(LAYOUT_REPAIR_SETTINGS)
 }
