@@ -129,7 +129,7 @@ layout_previous_route = grt
 layout_previous_final = route
 layout_scripts_cts = cts_prepare.tcl cts_repair.tcl stage_report.tcl read_constraints.tcl
 layout_scripts_grt = stage_report.tcl grt_repair.tcl grt_design.tcl
-layout_scripts_route = route_gate.tcl route_eco.tcl route_clean.tcl
+layout_scripts_route = route_gate.tcl route_eco.tcl route_clean.tcl extract_spef.tcl corner_timing.tcl
 layout_scripts_final = final_report.tcl stage_report.tcl gds_pins.py route_image.tcl write_abstract.tcl layer_rc.tcl \
     abstract_pins.py extract_spef.tcl corner_timing.tcl
 layout_route_scripts = $(addprefix $(LAYOUT_SCRIPTS)/,$(sort $(filter-out read_constraints.tcl, \
@@ -152,7 +152,8 @@ layout_stage_stamp = python3 $(LAYOUT_SCRIPTS)/stamp.py $(3) --name $(1)-$(2) --
     --inputs $(LAYOUT_OUT)/$(1)/$(layout_previous_$(2)).sha256 $(LAYOUT_ROOT)/flow/$(1)/config.mk \
     $(LAYOUT_ROOT)/flow/flow.mk $(call layout_sdc,$(1)) $(call layout_sdc_sources,$(1)) \
     $(addprefix $(LAYOUT_SCRIPTS)/,$(layout_scripts_$(2))) \
-    $(if $(filter final,$(2)),$(layout_gds_inputs_$(1)) $(call layout_timing_inputs,$(1))) \
+    $(if $(filter final,$(2)),$(layout_gds_inputs_$(1))) \
+    $(if $(filter route final,$(2)),$(call layout_timing_inputs,$(1))) \
     --text "$$($(OPENROAD_EXE) -version 2>&1 | tail -1)" --text "threads $(LAYOUT_THREADS)" \
     --text "grade $(GRADE)"
 layout_gds_inputs_auriga_sch = $(LAYOUT_OUT)/sch_shard/final/sch_shard.gds
@@ -191,7 +192,8 @@ layout-grt-%:
 
 # Route in detail, after a check that global routing left timing nearly met, and fill the rows
 layout-route-%:
-	$(call layout_flow,$*,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(call layout_stage_vars,$*,route))
+	$(call layout_flow,$*,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(call layout_stage_vars,$*,route) \
+	    $(call layout_timing_vars,$*))
 	printf 'route: %s router violations\n' "$$(cat $(call layout_reports,$*)/5_route_drc.rpt 2>/dev/null | grep -c '^ *violation type' || true)" \
 	    > $(LAYOUT_OUT)/$*/route.rpt
 	cat $(LAYOUT_OUT)/$*/route.rpt

@@ -134,18 +134,18 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_gate.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
-# Hold buffers go from paths within 40 ps of setup on the global routes' estimate, because that
-# estimate read up to 29 ps more slack than extraction on the north-edge outputs (core_gnt_flow[72]
-# at 950 MHz, +27.4 against -1.3 ps). Each keeps at least 40 ps of hold, twice the largest hold
-# buffer's delay at FF.
+# Hold buffers go from paths within 40 ps of setup, judged on sign-off's extraction of the routed
+# layout (route_eco.tcl). Each keeps at least 40 ps of hold, twice the largest hold buffer's delay
+# at FF.
 export ROUTE_ECO_SETUP_MARGIN = 40
 export ROUTE_ECO_HOLD_ROOM = 40
 # After those changes, nets that the router leaves with violations are routed again (route_clean.tcl)
 export ROUTE_CLEAN_ROUNDS = 3
-# The top enters detailed routing up to 80 ps behind, because its worst paths start at the core
-# ports (55% of the period outside) or cross the die in the request crossbar, and no layout
-# setting closes them. Setup gained 17 ps from global routes to extraction on the shard.
-export ROUTE_SETUP_LIMIT = 80
+# The top enters detailed routing up to 100 ps behind, because its worst paths start at the core
+# ports (55% of the period outside) or cross the die in the crossbars, and no layout setting closes
+# them. From the gate's reading on the global routes to extraction, setup gained 75 ps at 893 MHz
+# (-27.8 to +47.6 ps) and 109 ps at 950 MHz (-93.6 to +15.2 ps) in the runs with spare cells.
+export ROUTE_SETUP_LIMIT = 100
 
 # Final report and stream, with the routed shard merged in
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

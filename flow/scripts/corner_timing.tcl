@@ -26,7 +26,9 @@ foreach lib $::env(TIMING_LIBS) {
     set text [read $file]
     close $file
     if {[string first $gate_condition $text] >= 0} {
-      set lib [file join [file dirname $::env(TIMING_REPORT)] [file tail $lib]]
+      set copies [file rootname $::env(TIMING_REPORT)]_liberty
+      file mkdir $copies
+      set lib [file join $copies [file tail $lib]]
       set file [open $lib w]
       puts -nonewline $file [string map [list $gate_condition {}] $text]
       close $file
@@ -105,6 +107,29 @@ dict for {clock pins} $references {
 }
 puts $report end
 close $report
+
+# List, where the route stage asks for them, the hold buffers on each path short of setup and
+# every hold buffer's hold slack
+if {[info exists ::env(TIMING_HOLD_BUFFERS)] && $::env(TIMING_HOLD_BUFFERS) ne ""} {
+  set buffers [open $::env(TIMING_HOLD_BUFFERS) w]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::env(TIMING_SETUP_MARGIN)] {
+    set names {}
+    foreach point [get_property $path_end points] {
+      if {[regexp {^(hold\d+)/Y$} [get_full_name [get_property $point pin]] -> name]} {
+        lappend names $name
+      }
+    }
+    puts $buffers [format "path\t%s\t%.6f\t%s" [get_full_name [get_property $path_end endpoint]] \
+      [get_property $path_end slack] [join $names " "]]
+  }
+  foreach inst [get_cells -quiet hold*] {
+    set pin [get_pins [get_full_name $inst]/Y]
+    puts $buffers [format "hold\t%s\t%.6f" [get_full_name $inst] [get_property $pin slack_min]]
+  }
+  puts $buffers end
+  close $buffers
+}
 puts $ends end
 close $ends
 puts "Corner timing: wrote $::env(TIMING_REPORT)"
