@@ -4,6 +4,7 @@
 import argparse
 import collections
 import json
+import math
 import os
 import re
 import sys
@@ -133,7 +134,9 @@ def compare(level, grade, flow_folder, signoff_folder, limit):
                 name = "%s/%s/%s" % (role, mode, corner)
                 if worst is None or name not in items:
                     raise Failure("sign-off has no %s" % name)
-                if abs(worst - items[name]) > 0.5e-5 * max(1.0, abs(worst)) + 1e-6:
+                # The report gives five significant digits
+                digits = math.floor(math.log10(abs(items[name]))) if items[name] else 0
+                if abs(worst - items[name]) > 0.5 * 10.0 ** (digits - 4) + 1e-6:
                     raise Failure("sign-off's %s reads %.6f ns in its rows and %.6f ns in its report"
                                   % (name, worst, items[name]))
 
