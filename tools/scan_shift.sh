@@ -74,6 +74,7 @@ echo "scan-shift: tracing $chains chains"
 "${trace[@]}" > "$work/chains.log" || { cat "$work/chains.log"; fail "chains differ from $report"; }
 grep '^chains: chain' "$work/chains.log" | tr '\n' ' ' | sed 's/chains: //g'
 echo
+grep -E '^chains: (all|[0-9]+ spare)' "$work/chains.log" | sed 's/^chains: /scan-shift: /'
 lengths=$(sed -n 's/^lengths: //p' "$work/chains.log")
 [[ -n $lengths ]] || fail "no chain lengths in $work/chains.log"
 if [[ -n ${SCAN_CUT:-} ]]; then
