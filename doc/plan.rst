@@ -452,12 +452,167 @@ through the shard's centre, so its figure for the top is far above what the flat
 Test
 ----
 
-Every flop is a scan flop except the first stage of the reset synchronizer. Chains hold at most 600
+Every flop is a scan flop except the first stage of the reset synchronizer and the spare flops
+(Spare cells), which stay off the chains. Chains hold at most 600
 flops and one clock each. A shard has eight chains on its own scan ports, wired straight to top
 ports. The top has nine ``sched_clk`` chains and two ``bus_clk`` chains (1,152 bus flops). Clock gates
 (``clk_gate``, an ICG whose test enable is ``scan_en``) gate configuration registers, the class-set
 table and queue storage. Scan flops replace the plain ones after the floorplan and are stitched by
 location after global placement.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix after tape-out can be made in the metal and
+via layers alone. Spares stand in groups. Each group has one tie cell (``TIELOx1``) that holds every
+input of its spares low, and the spares' outputs are open. A metal-only change takes a spare's
+inputs off the tie net and wires the spare into the new logic (:doc:`integration`, section ECOs).
+
+Cell mix
+~~~~~~~~
+
+The mix follows what the levels' netlists use most. In release 1.1's final netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Shard
+     - Top
+     - Spare
+   * - Inverter
+     - 2,667
+     - 7,215
+     - ``INVx1``, two
+   * - Flop (scan flop in the design)
+     - 2,371
+     - 6,373
+     - ``DFFHQNx1``
+   * - Buffer
+     - 1,633
+     - 16,391
+     - ``BUFx2``
+   * - AND2
+     - 781
+     - 1,061
+     - ``AND2x2``, two
+   * - NOR2, NAND2, OR2
+     - 433, 84, 284
+     - 273, 221, 418
+     - ``NOR2xp33``, ``NAND2xp5``, ``OR2x2``
+   * - AO21, AOI21, OAI21
+     - 311, 75, 25
+     - 414, 76, 110
+     - ``AO21x1``, ``AOI21xp5``, ``OAI21xp5``
+   * - XOR2, XNOR2, full adder
+     - 31, 52, 442
+     - 36, 19, 65
+     - ``XOR2xp5``
+   * - AO32, AO221, OR3, AND3 to AND5 and the other wider cells
+     - 4,261
+     - 9,958
+     - none, each is built from two or three of the cells above
+
+A flop comes with its reset. The design's registers reset synchronously, through an AND2 in front
+of D, so each group holds one ``DFFHQNx1`` and one ``AND2x2`` for its reset beside a second ``AND2x2``
+for logic. ``DFFHQNx1`` has only QN, as the design's ``SDFH`` flops have, so a new register keeps the
+polarity that the netlist gives it. Every spare is RVT, the threshold of 74% of the shard's cells
+and 68% of the top's. A threshold cannot change in a metal-only fix, and SLVT spares would count
+against the SLVT share.
+
+A group is thirteen spares and the tie cell, 85 sites in one row (4.59 um) and 1.24 um2.
+
+The top's bus stages get groups of their own on ``bus_clk``: two ``DFFHQNx1``, one ``INVx1`` and one
+``BUFx2`` and the tie cell (0.74 um2). The bus is a fixed pipe of two register stages, so the fix
+that it can need is a register on its own clock, for example a bit whose stage was left out or
+crossed with another. ``bus_clk`` is asynchronous to ``sched_clk``, so no ``sched_clk`` spare can
+serve there.
+
+Reach
+~~~~~
+
+Every logic cell lies within 16 um (Manhattan) of a group of its kind, measured to the centre of
+the group's cells. That is the wire that one gate delay allows at SS. A ``NAND2xp5`` of the mix
+drives about 9.6 kohm (its Liberty adds 13.8 ps per 1.44 fF at SS), and a signal wire is about
+0.173 fF and 32.3 ohm a um. A 16 um wire then adds 9.6 x 0.173 x 16 + 0.5 x 0.0323 x 0.173 x
+16\ :sup:`2` = 27.3 ps, the gate's own delay at a fanout of about four (27.1 ps at 1.44 fF and a
+20 ps input slew). A spare within reach therefore costs at most about one more gate delay than a
+cell placed where the logic is.
+
+Groups are placed after global placement, when scan is stitched (``flow/scripts/spare_cells.tcl``).
+The script takes the cells of the synthesized netlist, without the buffers that placement adds on
+ports and long wires, since a functional change does not start there. It puts a group at the
+middle of the logic, then adds a group at the cell farthest from every group until every cell is
+within 14 um of one (13.5 um at the top), and then moves each group to the cell nearest the median
+of the cells it serves wherever they all stay within that distance. What is left of the 16 um is
+for the cells that move after global placement: repair and legalization moved a shard cell at most
+1.1 um and a top cell 2.5 um farther from its group in the runs with spare cells. The bus groups
+follow the bus flops alone and join their channels' placement fences. The result spreads through the shard's logic between and beside the memory columns, and at the top
+through the north strip, the south strip, the end caps with the ingress and configuration logic and
+the channels, where logic lies.
+
+The groups of the 893 MHz layouts, drawn alone beside the macros and ports (``make layout`` draws
+them for each level and grade):
+
+.. image:: images/sch_shard_spares.png
+   :width: 220
+   :alt: Spare groups of the shard between and beside the memory columns
+
+.. image:: images/auriga_sch_spares.png
+   :width: 560
+   :alt: Spare groups of the top in the north and south strips, the end caps and the channels
+
+Clocks, ties and test
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop is wired to its clock's root net before the tree is built, and is left free, so that
+the tree builder clocks it as it clocks every register. A spare flop that was held untouchable
+would stop the tree builder. A metal-only change then wires only D and QN. Its D is tied low and
+its QN is open, so it starts no path and ends none, and timing repair leaves it as it is. The
+spare gates and the tie nets are held untouchable, so repair neither sizes nor removes them, and
+fill goes round them as round every placed cell. No spare is on a scan chain. The floorplan check
+and the scan check count the spares apart, and the scan check still traces every stitched flop.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and grade
+     - Groups
+     - Spare cells with ties
+     - Area (um2)
+     - Share of the level's logic area
+     - Farthest logic cell (um)
+   * - ``sch_shard``, 893 MHz
+     - 34
+     - 476
+     - 42.1
+     - 2.17%
+     - 12.8
+   * - ``sch_shard``, 950 MHz
+     - 33
+     - 462
+     - 40.9
+     - 2.11%
+     - 12.6
+   * - ``auriga_sch``, 893 MHz
+     - 129 logic, 29 bus
+     - 1,951
+     - 181.4
+     - 3.09%
+     - 14.3 logic, 12.5 bus
+   * - ``auriga_sch``, 950 MHz
+     - 129 logic, 27 bus
+     - 1,941
+     - 179.9
+     - 2.89%
+     - 14.6 logic, 13.5 bus
+
+The figures come from the final layouts of commit d963e02 at both grades, the layouts of the run
+record ``signoff_5``, as the project's targets check gives them. The share is of the level's own
+cell area without the spares, the shards and the memories.
 
 Sizes
 -----

@@ -212,6 +212,46 @@ paths into the memories are estimates.
      - 0
      - 2,010
      - 52.91%
+   * - `signoff_5 <signoff_5.rst>`_, 893 MHz
+     - sch_shard
+     - GDS, sign-off
+     - +37.0
+     - 0
+     - +7.3
+     - n/a
+     - 0
+     - 1,987
+     - 52.70%
+   * - `signoff_5 <signoff_5.rst>`_, 893 MHz
+     - auriga_sch
+     - GDS, sign-off
+     - +89.2
+     - 0
+     - +7.6
+     - n/a
+     - 0
+     - 6,048
+     - 80.85%
+   * - `signoff_5 <signoff_5.rst>`_, 950 MHz
+     - sch_shard
+     - GDS, sign-off
+     - +33.1
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 1,982
+     - 52.66%
+   * - `signoff_5 <signoff_5.rst>`_, 950 MHz
+     - auriga_sch
+     - GDS, sign-off
+     - +9.4
+     - 0
+     - +9.6
+     - n/a
+     - 0
+     - 6,399
+     - 81.39%
 
 The routed rows are the published layouts with sign-off's figures: the shard passes sign-off,
 and the top fails it on setup from the core ports, two memory clock edges and a 2.5% drop (its
@@ -253,3 +293,10 @@ overflow was not read from those runs.
 
 Release 1.1 (commit f26fd4e), with both grades' clean sign-off, hand-off views, their check and the
 release runs of both levels at each grade, is in `release_1_1 <release_1_1.rst>`_.
+
+Spare cells in both levels, with the changes that kept the 950 MHz shard in its utilization band
+and the top's timing, are in `spare_cells_1 <spare_cells_1.rst>`_. The flow's final timing on
+sign-off's extraction is in `timing_correlation_1 <timing_correlation_1.rst>`_ (release 1.1's
+layouts) and `timing_correlation_2 <timing_correlation_2.rst>`_ (the layouts with spare cells, and
+the top's post-route repair on that extraction), and the run record of both grades with spare cells
+in `signoff_5 <signoff_5.rst>`_.

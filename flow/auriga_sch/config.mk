@@ -78,7 +78,7 @@ export SCAN_BLOCK_CHAINS = sch_shard:8:11
 export SCAN_CHAIN_LIMIT = 600
 export SCAN_PORTS_AT_CHAINS = 1
 
-# Spare cells, a group wherever logic lies farther than the reach from one (doc/plan.rst, Spare cells).
+# Spare cells, a group wherever logic lies farther than the reach from one (the plan, section Spare cells).
 # The bus stages get groups of their own on bus_clk.
 export SPARE_KINDS = logic bus
 export SPARE_VT = R

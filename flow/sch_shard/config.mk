@@ -74,7 +74,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 export SCAN_CHAINS = sched_clk:8:0
 export SCAN_CHAIN_LIMIT = 600
 
-# Spare cells, a group wherever logic lies farther than the reach from one (doc/plan.rst, Spare cells)
+# Spare cells, a group wherever logic lies farther than the reach from one (the plan, section Spare cells)
 export SPARE_KINDS = logic
 export SPARE_VT = R
 # The plan's reach is 16 um. Groups aim 2 um inside it, since repair and legalization moved a shard

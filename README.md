@@ -10,31 +10,34 @@ crossbars, configuration and a 576-bit pass-through bus. Four copies of the hard
 
 ## Status
 
-Release 1.1 is commit f26fd4e, with two speed grades of `sched_clk`: 893 MHz, the default build
-and the grade of release 1.0, and 950 MHz (`GRADE=950`, 1.0526 ns). A fresh clone of it, with an
-empty `build/`, ran `make signoff` and `make signoff GRADE=950` with no flags, `make handoff` and
-`make handoff-check` for each grade, and the release runs of the sign-off command (`--release`) on
-each level and grade, all to the end with exit code 0, and left the checkout unchanged
-([release_1_1](runs/release_1_1.rst)). Both levels of both grades give **SIGNOFF PASS** there, the
-shard with 29 checks passed and the top with 30, the run record included, with nothing on the
-pending list. The project's own checks all pass at both grades: scan shift through all 43 chains
-of the top and 8 of the shard, the four-state reset simulation, flat timing across the hierarchy,
-the flat drop over both levels and the targets below. The hand-off constraints match sign-off in
-all twelve sessions of each grade. Every figure of that run equals the run record of both grades
-([signoff_4](runs/signoff_4.rst)).
+Release 1.1 is commit f26fd4e, with two speed grades of `sched_clk`: 893 MHz, the default build,
+and 950 MHz (`GRADE=950`, 1.0526 ns). Its fresh clone gave **SIGNOFF PASS** at both levels of both
+grades, with the hand-off check and the release runs ([release_1_1](runs/release_1_1.rst)).
+Release 1.0 is commit a3be797, the 893 MHz grade alone ([release_1_0](runs/release_1_0.rst)).
 
-The timing views state each clock pin's true minimum period ([shard_views_1](runs/shard_views_1.rst)).
-How the 950 MHz grade was closed is in [grade950_reading](runs/grade950_reading.rst) and
-[grade950_attempt_1](runs/grade950_attempt_1.rst). Release 1.0 is commit a3be797, the 893 MHz grade
-alone ([release_1_0](runs/release_1_0.rst)); it first named c2d4299, whose clean checkout failed
-the top's run record without `--record`.
+Since release 1.1 both levels carry spare cells for metal-only fixes (the plan, section Spare
+cells), a metal-only ECO stage takes a change onto them (`make eco`, integration notes, section
+ECOs), and the flow times its final layout and its post-route repair on sign-off's extraction. The
+run record of both grades, [signoff_5](runs/signoff_5.rst), signed these off at commit d963e02: the
+shard and the top each give **SIGNOFF PASS** at both grades, 28 and 29 checks passed (the record
+check is not judged in a run that renews the record), and every project check passes. Release 1.2,
+the clean-clone run of a release commit with these changes, has not been run yet, so they are not
+released. The figures below come from `signoff_5` (commit d963e02) unless they name another run.
 
 What stays open, at both grades unless named:
 
+- Release 1.2: a fresh clone of the release commit is still to run `make signoff` for each grade,
+  the hand-off and its check, and the release runs of the sign-off command.
+- The ECO stage was tried on scratch checkouts ([eco_trial_1](runs/eco_trial_1.rst)). It copies
+  whole fan-in cones, so a changed register with a deep cone is out of reach of the spares; the
+  changed registers are listed by hand; a new load on a base net is placed without regard to its
+  timing (the top trial kept +2.55 ps of setup); and the top trial ran on the spare plan before its
+  last changes, where the shard trial ran on both.
+- The 950 MHz top keeps +9.4 ps of setup at SS (`nic_data[128]` to `u_ing1.nic_ready`), and
+  +10.2 ps flat.
 - Release 1.0's hand-off constraints give each port's `-min` and `-max` delays different
   reference registers in one file a mode; OpenSTA keeps only the last, so there the `-min` delays
-  count from the `-max` register (within 0.704 ps of sign-off in release 1.0's check). Release 1.1
-  holds one file a mode and corner with sign-off's own register.
+  count from the `-max` register. Release 1.1 holds one file a mode and corner.
 - One mutant of the shard bench (13 of the whole draw, the link store's write enable held at 1)
   survives and is not proved equivalent. Three other survivors are proved equivalent at the
   shard's ports ([mutants_1](runs/mutants_1.rst)).
@@ -42,37 +45,36 @@ What stays open, at both grades unless named:
   are estimates.
 - The 950 MHz grade's throughput exceeds its goals by little: 316.68 M events/s a shard against
   316.5, and 1,266.6 at the top against 1,266.
-
-Each figure in the table names its run. Release 1.1's figures come from
-[release_1_1](runs/release_1_1.rst) and equal those of [signoff_4](runs/signoff_4.rst); in the
-893 MHz column, release 1.0's figure ([release_1_0](runs/release_1_0.rst), equal to
-[signoff_3](runs/signoff_3.rst)) is given where the two differ.
+- GDS files carry their time of writing, so a rebuilt layout's GDS differs from the earlier one in
+  those bytes alone.
 
 | Target | Required | 893 MHz grade | 950 MHz grade | Check |
 |---|---|---|---|---|
-| Throughput, top | at least 1,190 M events/s (893 MHz), 1,266 (950 MHz) | 1,190.6 M events/s (releases 1.0 and 1.1) | 1,266.6 M events/s | top bench `+test=workload` under sign-off |
-| Throughput, shard | at least 297.5 M events/s (893 MHz), 316.5 (950 MHz) | 297.67 M events/s (releases 1.0 and 1.1) | 316.68 M events/s | shard bench `+test=workload` under sign-off |
+| Throughput, top | at least 1,190 M events/s (893 MHz), 1,266 (950 MHz) | 1,190.6 M events/s | 1,266.6 M events/s | top bench `+test=workload` under sign-off |
+| Throughput, shard | at least 297.5 M events/s (893 MHz), 316.5 (950 MHz) | 297.67 M events/s | 316.68 M events/s | shard bench `+test=workload` under sign-off |
 | Release to grant, no contention | at most 9 cycles | 8 cycles | 8 cycles | shard bench `+test=latency` |
-| `sched_clk`, setup at SS with 5% OCV | slack at least 0 at 1.1198 ns and at 1.0526 ns | release 1.0: shard +34.8 ps, top +38.7 ps, flat +31.3 ps; release 1.1: shard +34.8 ps, top +35.0 ps, flat +33.6 ps | shard +40.4 ps, top +29.0 ps, flat +30.4 ps | sign-off `slack`, own flat timing |
-| Minimum period of the shard's view at the top | at most the period | release 1.0: 0.005 ps under it (the writer's figure); release 1.1: +30.6 ps | +35.8 ps | sign-off `slack` at the top |
-| `bus_clk` 1.0 GHz, setup at SS | slack at least 0 | +193.9 ps (release 1.0) | +154.6 ps (stage 2 to `pbus_out`) | sign-off `slack`, its `bus_clk` path group |
-| Hold at SS and FF | slack at least 0 | release 1.0: shard +7.6 ps, top +8.3 ps, flat +2.9 ps; release 1.1: shard +7.6 ps, top +10.3 ps, flat +7.1 ps | shard +8.9 ps, top +9.0 ps, flat +5.2 ps | sign-off `slack`, own flat timing |
-| Shift mode, 100 MHz | slack at least 0 | release 1.0: top setup +1,066.1 ps, hold +8.3 ps; release 1.1: +905.3 ps, +10.3 ps | top setup +810.4 ps, hold +9.0 ps | sign-off `slack` |
+| `sched_clk`, setup at SS with 5% OCV | slack at least 0 at 1.1198 ns and at 1.0526 ns | shard +37.0 ps, top +89.2 ps, flat +37.0 ps | shard +33.1 ps, top +9.4 ps, flat +10.2 ps | sign-off `slack`, own flat timing |
+| Minimum period of the shard's view at the top | at most the period | +28.6 ps | +24.6 ps | sign-off `slack` at the top |
+| `bus_clk` 1.0 GHz, setup at SS | slack at least 0 | +225.9 ps (stage 1 to stage 2) | +166.3 ps (stage 1 to stage 2) | sign-off `slack`, its `bus_clk` path group |
+| Hold at SS and FF | slack at least 0 | shard +7.3 ps, top +7.6 ps, flat +7.7 ps | shard +8.3 ps, top +9.6 ps, flat +9.6 ps | sign-off `slack`, own flat timing |
+| Shift mode, 100 MHz | slack at least 0 | top setup +1,071.5 ps, hold +7.6 ps | top setup +1,000.3 ps, hold +9.6 ps | sign-off `slack` |
 | Slew, capacitance, fanout | Liberty and SDC limits | met at both levels | met at both levels | sign-off `electrical` |
-| Shard utilization | 52% | 52.44% | 52.91% | own targets check |
+| Shard utilization | 52% | 52.70% | 52.66% | own targets check |
 | Channels between shards | at most 12 um | 11.826 um | 11.826 um | own targets check |
 | Outline | about 2:1, fixed at RTL freeze | 364.01 x 181.98 um (66,243 um2), aspect 2.00; shard 71.98 x 157.14 um | the same | sign-off `goals` (locked limits) |
-| Cells over all levels | plan corrected to about 73,600 (12,000 a shard, 25,600 top); first estimate 113,000 | release 1.0: 72,519 logic cells (25,631 top, 11,722 a shard), 99,180 placed instances; release 1.1: 72,476 (25,588 top) | 72,684 logic cells (25,052 top, 11,908 a shard); placed 43,409 top, 14,405 a shard | sign-off `size`, `placement` |
+| Cells over all levels | plan corrected to about 73,600 (12,000 a shard, 25,600 top); first estimate 113,000 | 72,046 logic cells (25,158 top, 11,722 a shard); placed 43,720 top, 14,407 a shard | 72,913 logic cells (25,281 top, 11,908 a shard); placed 46,552 top, 14,137 a shard | sign-off `size`, `placement` |
+| Spare cells | every logic cell within 16 um of a group of its kind (the plan, section Spare cells) | shard 34 groups, 476 cells, 2.17% of its logic area, farthest cell 12.8 um; top 129 logic and 29 `bus_clk` groups, 1,951 cells, 3.09%, 14.3 and 12.5 um; none on a scan chain | shard 33 groups, 462 cells, 2.11%, 12.6 um; top 129 and 27 groups, 1,941 cells, 2.89%, 14.6 and 13.5 um | own targets, floorplan and scan checks |
+| Flow timing against sign-off | worst setup and hold of every path group within 0.01 ps | largest difference 0.001 ps over 24 groups of the shard and 48 of the top | largest difference 0.001 ps | [timing_correlation_2](runs/timing_correlation_2.rst) |
 | Routing layers | shard M1-M5, top M1-M7, power M8-M9 | as required, 0 router violations at both levels | the same | sign-off `routing` |
-| SLVT share | at most 32% of cells | release 1.0: shard 11.8%, top 19.9%; release 1.1: top 17.1% | shard 16.1%, top 22.0% | own targets check |
-| Static IR drop | 3% per rail over both levels; shares 2.0% top, 1.0% shard | release 1.0: top 1.36% (VDD), 1.45% (VSS); shard 0.62%, 0.58%; flat 1.65% and 1.76%; release 1.1: top 1.36%, 1.45%, flat 1.65%, 1.76% | top 1.44% (VDD), 1.52% (VSS); shard 0.65%, 0.60%; flat 1.75% and 1.85% | sign-off `ir`, own flat drop check |
+| SLVT share | at most 32% of cells | shard 11.5%, top 18.2% | shard 18.1%, top 19.5% | own targets check |
+| Static IR drop | 3% per rail over both levels; shares 2.0% top, 1.0% shard | top 1.36% (VDD), 1.45% (VSS); shard 0.62%, 0.58%; flat 1.65% and 1.76% | top 1.43% (VDD), 1.52% (VSS); shard 0.65%, 0.64%; flat 1.74% and 1.85% | sign-off `ir`, own flat drop check |
 | DRC and LVS | no error beyond a stock block's | shard and top pass | shard and top pass | sign-off `drc`, `lvs` |
-| Scan chains | at most 600 flops, one clock each | shard 8 of 296 or 297; top 9 of 580 or 581 (`sched_clk`), 2 of 576 (`bus_clk`); every chain shifts | the same chains; every chain shifts | own scan shift check |
+| Scan chains | at most 600 flops, one clock each | shard 8 of 296 or 297; top 9 of 580 or 581 (`sched_clk`), 2 of 576 (`bus_clk`); every chain shifts, every scan flop is stitched, spare flops (34 a shard, 187 at the top) on none | the same chains; every chain shifts | own scan shift check |
 | Coverage, mutants | lines and branches at least 90% | shard 100% and 100%, mutants 27 of 30 and 19 of 20 (3 survivors proved equivalent); top 100% and 99.68%, mutants 30 of 30 and 20 of 20 | the same | sign-off `coverage`, `mutants`; [mutants_1](runs/mutants_1.rst) |
-| Power at the workload | reported | release 1.0: top 342.2 mW, shard 71.75 mW; release 1.1: top 342.6 mW | top 359.0 mW, shard 75.03 mW | sign-off `power` |
+| Power at the workload | reported | top 342.5 mW, shard 71.68 mW | top 358.6 mW, shard 74.83 mW | sign-off `power` |
 | `fakeram_256x128` instances | none | none; an instance fails the build | the same | `make check-kit` |
-| Sign-off | SIGNOFF PASS at both levels | releases 1.0 and 1.1: shard PASS, top PASS | release 1.1: shard PASS, top PASS | [release_1_1](runs/release_1_1.rst) |
-| Hand-off constraints | worst slack of every mode and corner within 1 ps of sign-off | release 1.0: 12 of 12 sessions within 1 ps (largest difference 0.704 ps); fails on a copy with one port budget taken out; release 1.1: 12 of 12 within 0.001 ps | release 1.1: 12 of 12 sessions within 0.001 ps, one file a mode and corner; fails on the same copy | [release_1_0](runs/release_1_0.rst), [release_1_1](runs/release_1_1.rst) |
+| Sign-off | SIGNOFF PASS at both levels | shard PASS, top PASS ([signoff_5](runs/signoff_5.rst)); releases 1.0 and 1.1 ([release_1_1](runs/release_1_1.rst)) | shard PASS, top PASS (`signoff_5`); release 1.1 | `make signoff` |
+| Hand-off constraints | worst slack of every mode and corner within 1 ps of sign-off | release 1.1: 12 of 12 sessions within 0.001 ps, one file a mode and corner; not run on d963e02 | release 1.1: 12 of 12 within 0.001 ps | [release_1_1](runs/release_1_1.rst) |
 
 ## Documents
 
@@ -112,6 +114,7 @@ go to `build/grade950/`, its sign-off runs as `sch_shard-950` and `auriga_sch-95
 pictures are `doc/images/*_950_*.png`.
 
 Results go to `build/`. The project needs the installed `signoff` command, which is its sign-off,
-the ASAP7 kit with OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KLayout, Python 3 with pytest,
+the ASAP7 kit with OpenROAD-flow-scripts in `$FLOW_HOME`, the stock OpenROAD (`openroad`), which
+the final stage runs to extract and time each layout as sign-off does, Verilator, KLayout, Python 3 with pytest,
 the rumur model checker (Debian package `rumur`) for `make model`, and the team's synthesis,
 place-and-route, simulation and equivalence tools, which [tools/README.rst](tools/README.rst) names.
