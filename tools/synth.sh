@@ -16,6 +16,7 @@ threads=${SYNTH_THREADS:-4}
 effort=${SYNTH_EFFORT:-medium}
 prove=${SYNTH_PROVE:-1}
 gatesyn=${GATESYN:-gatesyn}
+functions=${SYNTH_FUNCTIONS:-}
 
 # Sources and constraints of the level
 extra=()
@@ -54,6 +55,11 @@ if ! grep -q -l "^module $top\b" $(cat "$work/files.txt"); then
   exit 1
 fi
 echo "synth: $(wc -l < "$work/files.txt") source files, constraints $sdc"
+
+# Keep a functional patch to the functions that SYNTH_FUNCTIONS names
+if [[ -n $functions ]]; then
+  extra+=(-functions "$functions")
+fi
 
 # Synthesize
 rm -f "$work/$top.v"

@@ -1,7 +1,7 @@
 # Synthesis of one level
 
 # Read the arguments
-set options [dict create -blackbox {} -partition_lib {} -threads 4 -effort medium]
+set options [dict create -blackbox {} -partition_lib {} -threads 4 -effort medium -functions {}]
 foreach {key value} $argv {
   dict set options $key $value
 }
@@ -59,6 +59,19 @@ read_lef $kit/lef/fakeregfile_128x64.lef $kit/lef/fakeram_256x64.lef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set_dont_use {SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
 set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}
+
+# Map a functional patch onto the functions of the spare cells alone, in LVT. Every size of such a
+# function is free, and the ECO stage maps each gate onto a spare of its function.
+set functions [dict get $options -functions]
+if {[llength $functions]} {
+  puts "synth: cells of the functions $functions alone"
+  set_dont_use *
+  foreach function $functions {
+    unset_dont_use -quiet ${function}x*_ASAP7_75t_L
+  }
+  unset_dont_use -quiet {TIE*_ASAP7_75t_L ICG*_ASAP7_75t_L}
+  set_dont_use -quiet {*x1p*_ASAP7* DFFHQNx2* DFFHQNx3*}
+}
 
 # Keep registers and their polarity for the register-by-register checks
 set_thread_count [dict get $options -threads]
