@@ -22,6 +22,7 @@ SIGNOFF_GRADE := $(if $(GRADE_SUFFIX),-D grade=$(GRADE))
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco/eco.mk
 include model/model.mk
 include tools/own_checks.mk
 include scripts/rebank.mk

@@ -436,6 +436,93 @@ allowance that sign-off adds to each instance (2 mW a ``fakeregfile_128x64`` and
 ``fakeram_256x64``), so the power and drop figures above are estimates too. :doc:`rebank` gives each
 macro's figure.
 
+ECOs
+----
+
+A change asked for as an ECO leaves the RTL and the layout scripts of the frozen design as they
+are, so that ``make layout`` still rebuilds its database. The ECO is a folder ``eco/NAME`` beside
+them, and ``make eco ECO=NAME`` takes it onto the routed layout of its level with spare cells and
+metal alone. No cell is added, moved or resized. :doc:`../runs/eco_trial_1` shows a trial of it
+at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``eco/NAME``
+     - Contents
+   * - ``*.patch``
+     - The RTL change, for ``patch -p1`` at the checkout's root, applied in name order
+   * - ``registers``
+     - The registers whose next state changes, by their RTL names (``u_lists.cls_parked[0]``), one
+       a line, with ``*`` as wildcard. New registers are found without a line.
+   * - ``sch_shard.toml`` or ``auriga_sch.toml``
+     - The ECO's sign-off configuration. It includes the level's own, sets ``name`` and holds a
+       ``[frozen]`` table whose start is the base layout's DEF, with ``base_layers``, ``pins`` and
+       ``outline`` kept.
+
+A shard ECO's configuration, for instance, holds no more than this::
+
+    include = ["signoff/sch_shard.toml"]
+    name = "sch_shard-eco-NAME"
+
+    [frozen]
+    start = "build/layout/sch_shard/final/sch_shard.def"
+    keep = ["base_layers", "pins", "outline"]
+    reason = "a metal-only change on spare cells: cells stay where the base layout put them"
+
+Base layout
+~~~~~~~~~~~
+
+An ECO starts from the routed database of its level,
+``build/layout_work/LEVEL/results/asap7/LEVEL/base/6_final.odb``, that ``make layout`` leaves. To
+rebuild exactly the base of an ECO in a later checkout, you check out the release commit that the
+ECO names, keep ``LAYOUT_THREADS`` at its default of 4 and run ``make layout`` with the tool
+versions of ``tools/README.rst``. The databases, DEF files and netlists then come out the same, as
+the trial's run record shows for the shard. The GDS files carry the time they were written, so they differ in those bytes only. The layout's stamps
+hold the thread count and the router's version, because a rebuild with either changed can place
+and route the level differently, and the ECO's spares and slack would then be another layout's.
+
+Running an ECO
+~~~~~~~~~~~~~~
+
+``make eco ECO=NAME`` runs four steps, each also a target of its own:
+
+#. ``eco-rtl`` copies ``rtl/`` to ``build/eco/NAME/rtl``, applies the patches there and writes the
+   level's design file beside it, pointing at the copy.
+#. ``eco-synth`` synthesizes the copy with the project's synthesis, barred from every function that
+   the spare groups lack, and proves the netlist against the patched RTL. This netlist is the
+   ECO's ``files.synth``.
+#. ``eco-cones`` copies the fan-in cones of the changed and the new registers out of that netlist
+   (``scripts/eco_patch.py``). A cone stops at registers, ports and macro pins, which the base
+   layout holds by name. Buffers and inverter pairs are left out. A base register whose next state
+   changes keeps its place, its D pin moves to the new cone, and its old cone stays in place.
+#. ``eco-layout`` runs ``flow/eco/eco_route.tcl`` on a copy of the base database, as the flow
+   variant ``eco_NAME``, and then the level's own final stage on it: timing as sign-off times it,
+   DEF, netlist, GDS, and for the shard its abstract and timing views. The results stand in
+   ``build/eco/NAME/build/layout/LEVEL``, with ``eco.rpt`` listing each spare used, the nets routed
+   again and the router's violations.
+
+The layout step maps each new register and gate, from the leaves on, onto the nearest free spare of
+its function that lies within 16 um of the mean of the pins it meets (``ECO_REACH``). Where none is
+free, a spare of another function serves with an input held on its group's tie net or two inputs
+joined, such as an AOI21 for a NAND2. New registers take the groups' flops, which the clock tree
+already clocks. A new net that a weak spare (an ``xp`` size) drives farther than 12 um or to three
+pins gets a spare buffer (``ECO_BUFFER_SPAN``). The step then takes the wires off every net whose pins changed, routes
+them again with the flow's arguments and rounds, and fills. A gate that no spare within reach
+serves stops the step::
+
+    [ERROR FLW-1003] ECO: no free spare serves gate NAME (FUNCTION) within the reach of 16.000 um
+    from (X, Y) um.
+
+``make eco-signoff ECO=NAME`` signs the layout off with the ECO's configuration on ``frozen``,
+``equiv``, ``rtl``, ``drc``, ``lvs``, ``routing`` and ``slack``, into
+``build/eco/NAME/signoff``. It passes ``-D root=build/eco/NAME/`` so that the design file and
+``[files]`` of the level's configuration are read from the ECO's folder, while macros, modes and
+power sources stay the level's. You run the configuration through this target only: without that
+variable it reads the checkout's own files and compares the base with itself. Give ``ECO_CHECKS``
+to run some of the checks, each set into a folder of its own. The top's ``drc`` takes longest, so
+you start it on its own first.
+
 Open items
 ----------
 

@@ -12,6 +12,10 @@ LAYOUT_VIEWER ?= openroad
 # 7.7% more wire capacitance, and its timer takes the other branch of the port-budget helper.
 LAYOUT_TIMER ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
+# Flow variant of the stock flow's results, and the folder of the layout pictures. An ECO gives its
+# own of each (flow/eco/eco.mk).
+LAYOUT_VARIANT ?= base
+LAYOUT_IMAGES ?= $(LAYOUT_ROOT)/doc/images
 
 # Run the stock flow on one level: $(call layout_flow,LEVEL,TARGETS)
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -19,11 +23,12 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(LAYOUT_WORK)/$(1) \
     NUM_CORES=$(LAYOUT_THREADS) \
     OPENROAD_EXE=$(OPENROAD_EXE) \
+    FLOW_VARIANT=$(LAYOUT_VARIANT) \
     $(if $(layout_dont_use_$(1)),DONT_USE_CELLS="$(layout_dont_use_$(1))") \
     -o $(call layout_results,$(1))/1_2_yosys.v \
     -o $(call layout_results,$(1))/1_2_yosys.sdc \
     $(2)
-layout_results = $(LAYOUT_WORK)/$(1)/results/asap7/$(1)/base
+layout_results = $(LAYOUT_WORK)/$(1)/results/asap7/$(1)/$(LAYOUT_VARIANT)
 
 # Cells that the flow may not choose in the shard, in place of the platform's list, which bars
 # every xp cell: the shard frees the kit's delay cells (HB1xp67 to HB4xp67) for hold padding,
@@ -32,8 +37,8 @@ layout_results = $(LAYOUT_WORK)/$(1)/results/asap7/$(1)/base
 layout_dont_use_sch_shard = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* \
     MAJI*xp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* OAI*xp*_ASAP7* XNOR*xp*_ASAP7* \
     XOR*xp*_ASAP7* SDF* ICG*
-layout_reports = $(LAYOUT_WORK)/$(1)/reports/asap7/$(1)/base
-layout_logs = $(LAYOUT_WORK)/$(1)/logs/asap7/$(1)/base
+layout_reports = $(LAYOUT_WORK)/$(1)/reports/asap7/$(1)/$(LAYOUT_VARIANT)
+layout_logs = $(LAYOUT_WORK)/$(1)/logs/asap7/$(1)/$(LAYOUT_VARIANT)
 
 # Constraints of a level, or a copy named by LAYOUT_SDC
 layout_sdc = $(or $(LAYOUT_SDC),$(LAYOUT_ROOT)/constraints/$(1)_func.sdc)
@@ -42,7 +47,7 @@ layout_sdc = $(or $(LAYOUT_SDC),$(LAYOUT_ROOT)/constraints/$(1)_func.sdc)
 layout_sdc_sources = $(wildcard $(addprefix $(dir $(call layout_sdc,$(1))),speed_grade.sdc $(1)_common.sdc))
 
 # Picture of a stage, named with the speed grade except at 893 MHz: $(call layout_image,LEVEL,STAGE)
-layout_image = $(LAYOUT_ROOT)/doc/images/$(1)$(subst -,_,$(GRADE_SUFFIX))_$(2).png
+layout_image = $(LAYOUT_IMAGES)/$(1)$(subst -,_,$(GRADE_SUFFIX))_$(2).png
 
 # Hand the synthesized netlist and the functional constraints to the flow
 define layout_inputs

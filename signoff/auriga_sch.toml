@@ -3,6 +3,9 @@ include = ["signoff/auriga_sch.limits.toml", "signoff/grades/auriga_sch_$grade.t
 # Speed grade of sched_clk: 893 MHz, or 950 MHz with -D grade=950
 [vars]
 grade = "893"
+# Folder that the design and built files are read from: empty for the checkout, or an ECO's
+# folder with its slash (flow/eco/eco.mk)
+root = ""
 
 # Scan ports, both modes: the tester's side of the chains takes 450 ps
 [[timing.port]]

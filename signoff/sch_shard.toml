@@ -3,6 +3,9 @@ include = ["signoff/sch_shard.limits.toml", "signoff/grades/sch_shard_$grade.tom
 # Speed grade of sched_clk: 893 MHz, or 950 MHz with -D grade=950
 [vars]
 grade = "893"
+# Folder that the design and built files are read from: empty for the checkout, or an ECO's
+# folder with its slash (flow/eco/eco.mk)
+root = ""
 
 [[mode]]
 name = "func"

@@ -1,10 +1,10 @@
 # Top at 893 MHz, release 1.0's grade
-design = "design.json"
+design = "${root}design.json"
 
 [files]
-synth = "build/synth/auriga_sch.v"
-def = "build/layout/auriga_sch/final/auriga_sch.def"
-gds = "build/layout/auriga_sch/final/auriga_sch.gds"
+synth = "${root}build/synth/auriga_sch.v"
+def = "${root}build/layout/auriga_sch/final/auriga_sch.def"
+gds = "${root}build/layout/auriga_sch/final/auriga_sch.gds"
 
 [[macro]]
 name = "sch_shard"

@@ -1,11 +1,11 @@
 # Top at 950 MHz
 name = "auriga_sch-950"
-design = "designs/auriga_sch-950.json"
+design = "${root}designs/auriga_sch-950.json"
 
 [files]
-synth = "build/grade950/synth/auriga_sch.v"
-def = "build/grade950/layout/auriga_sch/final/auriga_sch.def"
-gds = "build/grade950/layout/auriga_sch/final/auriga_sch.gds"
+synth = "${root}build/grade950/synth/auriga_sch.v"
+def = "${root}build/grade950/layout/auriga_sch/final/auriga_sch.def"
+gds = "${root}build/grade950/layout/auriga_sch/final/auriga_sch.gds"
 
 [[macro]]
 name = "sch_shard"

@@ -1,10 +1,10 @@
 # Shard at 893 MHz, release 1.0's grade
-design = "designs/sch_shard.json"
+design = "${root}designs/sch_shard.json"
 
 [files]
-synth = "build/synth/sch_shard.v"
-def = "build/layout/sch_shard/final/sch_shard.def"
-gds = "build/layout/sch_shard/final/sch_shard.gds"
+synth = "${root}build/synth/sch_shard.v"
+def = "${root}build/layout/sch_shard/final/sch_shard.def"
+gds = "${root}build/layout/sch_shard/final/sch_shard.gds"
 
 # Every shard port meets a top register: 616 ps outside, 504 ps inside
 [[timing.port]]

@@ -1,11 +1,11 @@
 # Shard at 950 MHz
 name = "sch_shard-950"
-design = "designs/sch_shard-950.json"
+design = "${root}designs/sch_shard-950.json"
 
 [files]
-synth = "build/grade950/synth/sch_shard.v"
-def = "build/grade950/layout/sch_shard/final/sch_shard.def"
-gds = "build/grade950/layout/sch_shard/final/sch_shard.gds"
+synth = "${root}build/grade950/synth/sch_shard.v"
+def = "${root}build/grade950/layout/sch_shard/final/sch_shard.def"
+gds = "${root}build/grade950/layout/sch_shard/final/sch_shard.gds"
 
 # Every shard port meets a top register: the top side keeps its 616 ps, the shard 436.6 ps
 [[timing.port]]

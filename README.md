@@ -102,6 +102,7 @@ RTL, and both testbenches with mutants and coverage under the sign-off command.
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, the flat drop over both levels, and the targets that sign-off does not measure |
 | `make handoff` | After `make signoff`: the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF at each sign-off corner, stand-alone SDC of each mode and corner), then the check of the hand-off constraints against sign-off's slacks |
 | `make kit` | The kit set-up script, `flow/kit_setup.sh`: copies the ASAP7 platform to `build/kit/` and deletes the withdrawn `fakeram_256x128` views; synthesis runs it first, so every later step uses that copy |
+| `make eco ECO=NAME` | Takes the change in `eco/NAME` onto its level's routed layout with spare cells and metal alone, and `make eco-signoff ECO=NAME` signs it off (integration notes, section ECOs) |
 | `make rebank` | Writes the rows of the rebank record from the final layouts and sign-off's power |
 | `make formal-mutants` | Proves the shard bench's three surviving mutants equivalent (outside CI, about 10 minutes) |
 | `make model` | The two protocol models (outside CI, about 8 minutes) |
