@@ -253,3 +253,7 @@ overflow was not read from those runs.
 
 Release 1.1 (commit f26fd4e), with both grades' clean sign-off, hand-off views, their check and the
 release runs of both levels at each grade, is in `release_1_1 <release_1_1.rst>`_.
+
+The metal-only ECO stage, tried once at each level on a change that was never merged, with the
+spares used, the slack before and after, sign-off's verdicts and the error of a patch that asks
+for more than lies within reach, is in `eco_trial_1 <eco_trial_1.rst>`_.
