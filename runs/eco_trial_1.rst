@@ -571,6 +571,43 @@ The same clone then took in the ECO stage's files, whose changes to ``flow/flow.
 synthesis script made the shard's stamps differ, and ran both targets again (4 min 4 s, every stage
 anew). The netlist, final database, DEF, final netlist and LEF were once more the base's.
 
+The shard trial on the final spare plan
+---------------------------------------
+
+The trials' base, commit 881f981, placed the spare groups before their last changes (the delay
+cells for hold, the slew repair after hold padding, the aim inside the reach). The shard trial was
+therefore run once more, unchanged, with the stage as committed (dd64184) on the 893 MHz shard of
+the run record ``signoff_5`` (commit d963e02, copied from that run's build folder), and signed off
+on ``frozen``, ``equiv``, ``lvs`` and ``slack``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (``signoff_5``)
+     - After the ECO
+   * - Setup, func, SS (ps)
+     - +37.023
+     - +37.040
+   * - Hold, func, FF (ps)
+     - +7.329
+     - +7.677
+   * - Spares wired
+     -
+     - 17 (one flop, 13 gates, three buffers)
+   * - cells_added, cells_removed, cells_resized, cells_moved
+     -
+     - 0, 0, 0, 0
+   * - nets_rerouted
+     -
+     - 34
+   * - ``frozen``, ``equiv``, ``lvs``, ``slack``
+     -
+     - PASS, 3, 6, 7 and 36 items
+
+``make eco`` took 2 min 11 s. ``rtl``, ``drc`` and ``routing`` were not run on this repeat, and
+the top trial was not repeated on the final plan.
+
 What was not checked
 --------------------
 
