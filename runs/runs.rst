@@ -300,3 +300,7 @@ sign-off's extraction is in `timing_correlation_1 <timing_correlation_1.rst>`_ (
 layouts) and `timing_correlation_2 <timing_correlation_2.rst>`_ (the layouts with spare cells, and
 the top's post-route repair on that extraction), and the run record of both grades with spare cells
 in `signoff_5 <signoff_5.rst>`_.
+
+The metal-only ECO stage, tried once at each level on a change that was never merged, with the
+spares used, the slack before and after, sign-off's verdicts and the error of a patch that asks
+for more than lies within reach, is in `eco_trial_1 <eco_trial_1.rst>`_.
