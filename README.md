@@ -17,12 +17,14 @@ Release 1.0 is commit a3be797, the 893 MHz grade alone ([release_1_0](runs/relea
 
 Since release 1.1 both levels carry spare cells for metal-only fixes (the plan, section Spare
 cells), a metal-only ECO stage takes a change onto them (`make eco`, integration notes, section
-ECOs), and the flow times its final layout and its post-route repair on sign-off's extraction. The
-run record of both grades, [signoff_5](runs/signoff_5.rst), signed these off at commit d963e02: the
+ECOs), and the flow times its final layout and its post-route repair on sign-off's extraction, to
+0.001 ps of sign-off's slack at every path group. The run record of both grades,
+[signoff_5](runs/signoff_5.rst), signed the layouts with spare cells off at commit d963e02: the
 shard and the top each give **SIGNOFF PASS** at both grades, 28 and 29 checks passed (the record
-check is not judged in a run that renews the record), and every project check passes. Release 1.2,
-the clean-clone run of a release commit with these changes, has not been run yet, so they are not
-released. The figures below come from `signoff_5` (commit d963e02) unless they name another run.
+check is not judged in a run that renews the record), and every project check passes. The ECO
+stage, committed after d963e02, leaves those layouts as they are. Release 1.2, the clean-clone run
+of a release commit with these changes, has not been run yet, so they are not released. The
+figures below come from `signoff_5` (commit d963e02) unless they name another run.
 
 What stays open, at both grades unless named:
 
@@ -34,7 +36,10 @@ What stays open, at both grades unless named:
   timing (the top trial kept +2.55 ps of setup); and the top trial ran on the spare plan before its
   last changes, where the shard trial ran on both.
 - The 950 MHz top keeps +9.4 ps of setup at SS (`nic_data[128]` to `u_ing1.nic_ready`), and
-  +10.2 ps flat.
+  +10.2 ps flat. After the route stage's third round, 93 of its paths were still within 40 ps of
+  setup.
+- The repairs before detailed routing (placement, clock tree, global routes) time on estimates,
+  since no extraction exists there ([timing_correlation_2](runs/timing_correlation_2.rst)).
 - Release 1.0's hand-off constraints give each port's `-min` and `-max` delays different
   reference registers in one file a mode; OpenSTA keeps only the last, so there the `-min` delays
   count from the `-max` register. Release 1.1 holds one file a mode and corner.
