@@ -134,3 +134,17 @@ The 950 MHz top keeps +9.4 ps of setup, on an ingress path (``nic_data[128]`` to
 +29.0 and +30.4 ps. The 950 MHz throughput keeps its small margins, 316.68 against 316.5 M events/s
 a shard and 1,266.6 against 1,266 at the top.
 
+Hand-off constraints
+--------------------
+
+After both runs, ``make handoff-views handoff-check`` and the same with ``GRADE=950`` wrote the
+hand-off views and constraints of d963e02's layouts from these sign-off runs and checked them, at
+commit 2d16cc4 (the ECO stage in, the layouts untouched). All twelve sessions of each grade
+matched sign-off's worst setup and hold within 0.001 ps, and the copy with one port budget taken
+out failed, as it must::
+
+    sch_shard   func   FF           0.242770  0.007329       0.242770  0.007329     +0.000    +0.000  pass
+    auriga_sch  func   SS           0.089217  0.010336       0.089217  0.010336     +0.000    +0.000  pass
+    check: 12 of 12 passed
+    check: case handoff_missing_budget.sed failed the check on its missing constraint, as it must
+

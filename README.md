@@ -29,7 +29,8 @@ figures below come from `signoff_5` (commit d963e02) unless they name another ru
 What stays open, at both grades unless named:
 
 - Release 1.2: a fresh clone of the release commit is still to run `make signoff` for each grade,
-  the hand-off and its check, and the release runs of the sign-off command.
+  the hand-off and its check, and the release runs of the sign-off command. The hand-off check
+  passed on the run record's layouts in the working tree.
 - The ECO stage was tried on scratch checkouts ([eco_trial_1](runs/eco_trial_1.rst)). It copies
   whole fan-in cones, so a changed register with a deep cone is out of reach of the spares; the
   changed registers are listed by hand; a new load on a base net is placed without regard to its
@@ -79,7 +80,7 @@ What stays open, at both grades unless named:
 | Power at the workload | reported | top 342.5 mW, shard 71.68 mW | top 358.6 mW, shard 74.83 mW | sign-off `power` |
 | `fakeram_256x128` instances | none | none; an instance fails the build | the same | `make check-kit` |
 | Sign-off | SIGNOFF PASS at both levels | shard PASS, top PASS ([signoff_5](runs/signoff_5.rst)); releases 1.0 and 1.1 ([release_1_1](runs/release_1_1.rst)) | shard PASS, top PASS (`signoff_5`); release 1.1 | `make signoff` |
-| Hand-off constraints | worst slack of every mode and corner within 1 ps of sign-off | release 1.1: 12 of 12 sessions within 0.001 ps, one file a mode and corner; not run on d963e02 | release 1.1: 12 of 12 within 0.001 ps | [release_1_1](runs/release_1_1.rst) |
+| Hand-off constraints | worst slack of every mode and corner within 1 ps of sign-off | 12 of 12 sessions within 0.001 ps on d963e02's layouts ([signoff_5](runs/signoff_5.rst)); fails on a copy with one port budget taken out; release 1.1 the same | the same | [release_1_1](runs/release_1_1.rst) |
 
 ## Documents
 
