@@ -32,6 +32,11 @@ withdrawn_files() {
   ) | LC_ALL=C sort -u
 }
 
+# Wait for another build's copy, since two grades can start side by side in one build folder
+mkdir -p "$(dirname "$kit_dir")"
+exec 9> "$kit_dir.lock"
+flock 9
+
 echo "kit: hashing $source_dir"
 source_hash=$(tree_hash "$source_dir")
 script_hash=$(sha256sum "${BASH_SOURCE[0]}" | cut -d' ' -f1)
@@ -49,7 +54,6 @@ fi
 # Copy the platform
 staging=$kit_dir.new
 rm -rf "$staging"
-mkdir -p "$(dirname "$kit_dir")"
 echo "kit: copying $source_dir to $kit_dir"
 cp -a "$source_dir/." "$staging/"
 
