@@ -506,7 +506,14 @@ The layout step maps each new register and gate, from the leaves on, onto the ne
 its function that lies within 16 um of the mean of the pins it meets (``ECO_REACH``). Where none is
 free, a spare of another function serves with an input held on its group's tie net or two inputs
 joined, such as an AOI21 for a NAND2. New registers take the groups' flops, which the clock tree
-already clocks. A new net that a weak spare (an ``xp`` size) drives farther than 12 um or to three
+already clocks. That first mapping can send one path back and forth between groups, so the step
+then moves single gates to other free spares within their reach, or lets two gates trade spares,
+wherever that lowers the latest estimated arrival at a D pin after its register's clock, and on a
+tie the sum of the new nets' spans. The estimate starts from the base's timing at each leaf's pins
+and at the spare flops' clock pins, on the placement's parasitic estimates, and adds 25 ps a gate,
+1.8 ps per um of Manhattan distance and a gate's delay for each buffer that the rule below adds;
+``eco.rpt`` gives its figure before and after. The final stage and sign-off then time the layout
+itself. A new net that a weak spare (an ``xp`` size) drives farther than 12 um or to three
 pins gets a spare buffer (``ECO_BUFFER_SPAN``). The step then takes the wires off every net whose pins changed, routes
 them again with the flow's arguments and rounds, and fills. A gate that no spare within reach
 serves stops the step::

@@ -344,10 +344,399 @@ foreach node $nodes {
   lappend used [list $name $function $spare $pins $terms $place $distance]
 }
 
+# Improve the mapping by the timing of its paths. Nearest to each gate's own pins, the spares of
+# one path can lie back and forth between groups: on release 1.2's base a top trial's path from a
+# port ran through six groups, north and south again, took three span buffers and missed setup by
+# 73 ps. Each gate may move to a free spare that serves it within its reach, or trade spares with
+# a gate that the other spare also serves, where that lowers the latest arrival at a register's D
+# pin, counted from that register's clock; ties go to the shorter sum of the new nets' spans.
+# Arrivals start from the base's timing at each leaf's pins and at the spare flops' clock pins, on
+# the placement's parasitic estimates, and add a fixed delay a gate and a delay per um of
+# Manhattan distance: 25 ps and 1.8 ps/um give about the 395 ps of eco_trial_2's failing path,
+# nine small spares over about 95 um. A hop that a weak spare drives beyond the buffer span, or a
+# net of its with three sinks, adds one gate delay for its buffer. This is an estimate for choosing
+# spares; the final stage and sign-off time the result.
+set span_limit [expr {round($::env(ECO_BUFFER_SPAN) * $dbu)}]
+set gate_ps 25.0
+set wire_ps [expr {1.8 / $dbu}]
+set clock_to_output_ps 50.0
+
+proc spare_kind {inst} {
+  regexp {^([A-Z0-9]+?)x(p?\d+)} [[$inst getMaster] getName] -> kind
+  return $kind
+}
+
+proc serving_pins {function kind} {
+  global serves
+  foreach choice [dict get $serves $function] {
+    if {[lindex $choice 0] eq $kind} {
+      return [lindex $choice 1]
+    }
+  }
+  return ""
+}
+
+# Latest arrival at a pin of the base, in ps, or "" where the pin is not timed
+estimate_parasitics -placement
+set time_scale [expr {[sta::time_ui_sta 1.0] / 1e-12}]
+proc pin_arrival {iterm {edges {rise fall}}} {
+  global time_scale
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set latest ""
+  foreach edge $edges {
+    set value [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e20} {
+      set value [expr {$value * $time_scale}]
+      if {$latest eq "" || $value > $latest} {
+        set latest $value
+      }
+    }
+  }
+  return $latest
+}
+
+proc clock_arrival {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK CK}} {
+      set arrival [pin_arrival $iterm rise]
+      if {$arrival ne ""} {
+        return $arrival
+      }
+    }
+  }
+  utl::error FLW 1009 "ECO: no clock arrival at register [$inst getName]."
+}
+set spare_clock_cache {}
+proc spare_clock {inst} {
+  global spare_clock_cache
+  if {![dict exists $spare_clock_cache $inst]} {
+    dict set spare_clock_cache $inst [clock_arrival $inst]
+  }
+  return [dict get $spare_clock_cache $inst]
+}
+
+# Where each gate's inputs come from, and where its output goes
+set node_function {}
+set node_inputs {}
+set node_output {}
+foreach node $nodes {
+  lassign $node name function terms
+  dict set node_function $name $function
+  dict set node_inputs $name {}
+  dict set node_output $name ""
+  foreach term $terms {
+    lassign [split $term =] pin value
+    if {$pin in {Y QN}} {
+      dict set node_output $name $value
+    } elseif {$value ne "-"} {
+      dict lappend node_inputs $name $value
+    }
+  }
+}
+
+# Pins of each leaf's copies with their arrivals, for the earliest arrival at a spare
+set leaf_points {}
+dict for {label entry} $leaves {
+  set points {}
+  foreach net [leaf_copy_nets $label] {
+    foreach iterm [$net getITerms] {
+      set arrival [pin_arrival $iterm]
+      if {$arrival ne ""} {
+        lappend points [concat [centre [$iterm getInst]] $arrival]
+      }
+    }
+  }
+  if {[llength $points] == 0} {
+    utl::error FLW 1010 "ECO: no pin of leaf $label is timed in the base."
+  }
+  dict set leaf_points $label $points
+}
+set leaf_arrival_cache {}
+proc leaf_arrival {label x y} {
+  global leaf_points leaf_arrival_cache wire_ps
+  set key $label,$x,$y
+  if {![dict exists $leaf_arrival_cache $key]} {
+    set best ""
+    foreach point [dict get $leaf_points $label] {
+      lassign $point px py arrival
+      set value [expr {$arrival + $wire_ps * (abs($px - $x) + abs($py - $y))}]
+      if {$best eq "" || $value < $best} {
+        set best $value
+      }
+    }
+    dict set leaf_arrival_cache $key $best
+  }
+  return [dict get $leaf_arrival_cache $key]
+}
+
+# Clock arrival at each changed register
+set reader_clocks {}
+foreach entry $endpoints {
+  lassign $entry name pin source
+  set inst [$block findInst $name]
+  dict lappend reader_clocks $source [concat [centre $inst] [clock_arrival $inst]]
+}
+
+# Combinational gates in order from the leaves and the new registers, which start paths, then the
+# new registers, where paths end
+set order {}
+set placed_in_order {}
+set pending {}
+set flop_names {}
+foreach node $nodes {
+  if {[lindex $node 1] eq "DFFHQN"} {
+    lappend flop_names [lindex $node 0]
+  } else {
+    lappend pending [lindex $node 0]
+  }
+}
+while {[llength $pending]} {
+  set next {}
+  foreach name $pending {
+    set ready 1
+    foreach value [dict get $node_inputs $name] {
+      if {[dict exists $driver_node $value]} {
+        set driver [dict get $driver_node $value]
+        if {[dict get $node_function $driver] ne "DFFHQN" && ![dict exists $placed_in_order $driver]} {
+          set ready 0
+        }
+      }
+    }
+    if {$ready} {
+      lappend order $name
+      dict set placed_in_order $name 1
+    } else {
+      lappend next $name
+    }
+  }
+  if {[llength $next] == [llength $pending]} {
+    utl::error FLW 1008 "ECO: the patch's gates form a loop without a register: [join $next { }]."
+  }
+  set pending $next
+}
+lappend order {*}$flop_names
+
+# Sinks of each new net, as gates and as register points
+set net_sinks {}
+foreach name $order {
+  foreach value [dict get $node_inputs $name] {
+    if {[dict exists $driver_node $value]} {
+      dict lappend net_sinks $value $name
+    }
+  }
+}
+
+# Latest arrival at a D pin after its register's clock, in ps, and the sum of the new nets' spans
+# in database units, of a mapping
+proc mapping_cost {spare_of} {
+  global order node_function node_inputs node_output driver_node leaves reader_clocks net_sinks \
+    span_limit gate_ps wire_ps clock_to_output_ps
+  set place {}
+  foreach name $order {
+    dict set place $name [centre [dict get $spare_of $name]]
+  }
+  # Span of each new net, and the delay of a buffer that the net gets
+  set buffer {}
+  set total 0
+  foreach name $order {
+    set output [dict get $node_output $name]
+    lassign [dict get $place $name] dx dy
+    set farthest 0
+    set count 0
+    set xs [list $dx]
+    set ys [list $dy]
+    set sinks {}
+    if {[dict exists $net_sinks $output]} {
+      foreach sink [dict get $net_sinks $output] {
+        lappend sinks [dict get $place $sink]
+      }
+    }
+    if {[dict exists $reader_clocks $output]} {
+      foreach point [dict get $reader_clocks $output] {
+        lappend sinks [lrange $point 0 1]
+      }
+    }
+    foreach point $sinks {
+      lassign $point x y
+      lappend xs $x
+      lappend ys $y
+      set farthest [expr {max($farthest, abs($x - $dx) + abs($y - $dy))}]
+      incr count
+    }
+    set total [expr {$total + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set weak [string match *xp* [[[dict get $spare_of $name] getMaster] getName]]
+    dict set buffer $name [expr {$weak && ($count >= 3 || $farthest > $span_limit) ? $gate_ps : 0}]
+  }
+  # Arrival at each new register's output after its clock, then at each gate's output in order
+  # from the leaves, then at each new register's D pin
+  set output_arrival {}
+  foreach name $order {
+    if {[dict get $node_function $name] eq "DFFHQN"} {
+      dict set output_arrival $name [expr {[spare_clock [dict get $spare_of $name]] + $clock_to_output_ps}]
+    }
+  }
+  set worst ""
+  foreach name $order {
+    lassign [dict get $place $name] x y
+    set latest ""
+    foreach value [dict get $node_inputs $name] {
+      if {[dict exists $leaves $value]} {
+        set arrival [leaf_arrival $value $x $y]
+      } elseif {[dict exists $driver_node $value]} {
+        set driver [dict get $driver_node $value]
+        lassign [dict get $place $driver] px py
+        set arrival [expr {[dict get $output_arrival $driver] + [dict get $buffer $driver]
+                           + $wire_ps * (abs($px - $x) + abs($py - $y))}]
+      } else {
+        continue
+      }
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    if {[dict get $node_function $name] eq "DFFHQN"} {
+      set clock [spare_clock [dict get $spare_of $name]]
+      if {$latest ne "" && ($worst eq "" || $latest - $clock > $worst)} {
+        set worst [expr {$latest - $clock}]
+      }
+    } else {
+      dict set output_arrival $name [expr {($latest eq "" ? 0 : $latest) + $gate_ps}]
+    }
+  }
+  # Paths that end at a changed register
+  dict for {value points} $reader_clocks {
+    foreach point $points {
+      lassign $point x y clock
+      if {[dict exists $leaves $value]} {
+        set arrival [leaf_arrival $value $x $y]
+      } elseif {[dict exists $driver_node $value]} {
+        set driver [dict get $driver_node $value]
+        lassign [dict get $place $driver] px py
+        set arrival [expr {[dict get $output_arrival $driver] + [dict get $buffer $driver]
+                           + $wire_ps * (abs($px - $x) + abs($py - $y))}]
+      } else {
+        continue
+      }
+      if {$worst eq "" || $arrival - $clock > $worst} {
+        set worst [expr {$arrival - $clock}]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    set worst 0
+  }
+  return [list [expr {round(10 * $worst) / 10.0}] $total]
+}
+
+proc better {cost best} {
+  lassign $cost latest total
+  lassign $best best_latest best_total
+  return [expr {$latest < $best_latest || ($latest == $best_latest && $total < $best_total)}]
+}
+
+set spare_of {}
+set gate_place {}
+foreach entry $used {
+  lassign $entry name function spare pins terms place distance
+  dict set spare_of $name $spare
+  dict set gate_place $name $place
+}
+set cost [mapping_cost $spare_of]
+set first_cost $cost
+set moves 0
+for {set round 0} {$round < 20} {incr round} {
+  set moved 0
+  foreach name $order {
+    set function [dict get $node_function $name]
+    lassign [dict get $gate_place $name] gx gy
+    set current [dict get $spare_of $name]
+    set current_kind [spare_kind $current]
+    set best_cost $cost
+    set best_move ""
+    # Free spares that serve the gate within its reach
+    foreach choice [dict get $serves $function] {
+      set kind [lindex $choice 0]
+      if {![dict exists $free $kind]} {
+        continue
+      }
+      foreach inst [dict get $free $kind] {
+        lassign [centre $inst] sx sy
+        if {abs($sx - $gx) + abs($sy - $gy) > $reach} {
+          continue
+        }
+        set trial [dict replace $spare_of $name $inst]
+        set trial_cost [mapping_cost $trial]
+        if {[better $trial_cost $best_cost]} {
+          set best_cost $trial_cost
+          set best_move [list free $inst]
+        }
+      }
+    }
+    # Trades with another gate
+    foreach other $order {
+      if {$other eq $name} {
+        continue
+      }
+      set theirs [dict get $spare_of $other]
+      if {[serving_pins $function [spare_kind $theirs]] eq ""
+          || [serving_pins [dict get $node_function $other] $current_kind] eq ""} {
+        continue
+      }
+      lassign [centre $theirs] sx sy
+      lassign [centre $current] cx cy
+      lassign [dict get $gate_place $other] ox oy
+      if {abs($sx - $gx) + abs($sy - $gy) > $reach || abs($cx - $ox) + abs($cy - $oy) > $reach} {
+        continue
+      }
+      set trial [dict replace $spare_of $name $theirs $other $current]
+      set trial_cost [mapping_cost $trial]
+      if {[better $trial_cost $best_cost]} {
+        set best_cost $trial_cost
+        set best_move [list trade $other]
+      }
+    }
+    if {$best_move eq ""} {
+      continue
+    }
+    lassign $best_move how target
+    if {$how eq "free"} {
+      set kind [spare_kind $target]
+      dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $target]
+      dict lappend free $current_kind $current
+      dict set spare_of $name $target
+    } else {
+      dict set spare_of $name [dict get $spare_of $target]
+      dict set spare_of $target $current
+    }
+    set cost $best_cost
+    incr moved
+    incr moves
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+set used [lmap entry $used {
+  lassign $entry name function spare pins terms place distance
+  set spare [dict get $spare_of $name]
+  lassign [centre $spare] sx sy
+  lassign $place px py
+  list $name $function $spare [serving_pins $function [spare_kind $spare]] $terms $place \
+    [expr {abs($sx - $px) + abs($sy - $py)}]
+}]
+puts $eco_report [format "mapping\t%d moves\tlatest D arrival after its clock %.1f ps before, %.1f ps after\tspans %s um before, %s um after" \
+  $moves [lindex $first_cost 0] [lindex $cost 0] [microns [lindex $first_cost 1]] [microns [lindex $cost 1]]]
+puts "ECO $eco: $moves moves took the estimated latest D arrival after its clock from\
+  [lindex $first_cost 0] ps to [lindex $cost 0] ps and the spans from [microns [lindex $first_cost 1]] um to\
+  [microns [lindex $cost 1]] um"
+
 # Buffer each new net that a weak spare drives far or to three pins. Unbuffered, a NOR2xp33 that
 # drove three groups left a top trial 10 ps short of setup on a port path, and 68 ps to spare with
 # a buffer.
-set span_limit [expr {round($::env(ECO_BUFFER_SPAN) * $dbu)}]
 set buffered {}
 foreach entry $used {
   lassign $entry name function spare pins terms
