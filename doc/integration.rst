@@ -443,7 +443,7 @@ A change asked for as an ECO leaves the RTL and the layout scripts of the frozen
 are, so that ``make layout`` still rebuilds its database. The ECO is a folder ``eco/NAME`` beside
 them, and ``make eco ECO=NAME`` takes it onto the routed layout of its level with spare cells and
 metal alone. No cell is added, moved or resized. :doc:`../runs/eco_trial_1` shows a trial of it
-at each level.
+at each level, and :doc:`../runs/eco_trial_3` the same trials on release 1.2's base.
 
 .. list-table::
    :header-rows: 1

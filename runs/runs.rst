@@ -304,3 +304,8 @@ in `signoff_5 <signoff_5.rst>`_.
 The metal-only ECO stage, tried once at each level on a change that was never merged, with the
 spares used, the slack before and after, sign-off's verdicts and the error of a patch that asks
 for more than lies within reach, is in `eco_trial_1 <eco_trial_1.rst>`_.
+
+The top's trial repeated on release 1.2's base, where the nearest-spare mapping missed setup by
+72.8 ps and sign-off's ``slack`` failed, is in `eco_trial_2 <eco_trial_2.rst>`_; both trials again
+on that base, after the stage's mapping came to be judged by estimated timing, with all seven ECO
+checks passing at both levels, in `eco_trial_3 <eco_trial_3.rst>`_.
