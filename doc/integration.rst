@@ -65,8 +65,8 @@ form missed by 3.2 ps of hold at TT, and the files of one corner match sign-off 
 
 ``make handoff-check`` reads each level's hand-off views alone in a fresh timer session for every
 mode and sign-off corner, and compares the worst setup and hold slack with the sign-off run's. Every
-one of the twelve sessions of each grade was within 0.001 ps in the release run of release 1.1
-(``release_1_1``), and the check failed as required on a copy of the shard's constraints with one
+one of the twelve sessions of each grade was within 0.001 ps in the release runs of releases 1.1
+and 1.2 (``release_1_1``, ``release_1_2``), and the check failed as required on a copy of the shard's constraints with one
 port budget taken out. Time the block as
 sign-off does:
 
@@ -116,36 +116,37 @@ and the scan chains are the same at both grades.
      - 1,119.8 ps
      - 1,052.6 ps
    * - Mean ``sched_clk`` arrival at the port registers, SS
-     - 407.8 ps, port register skew 22.1 ps
-     - 422.5 ps, port register skew 12.7 ps
+     - 379.6 ps, port register skew 11.8 ps
+     - 419.2 ps, port register skew 18.0 ps
    * - Mean ``bus_clk`` arrival at the bus registers, SS
-     - 251.9 ps
-     - 237.4 ps
+     - 246.0 ps
+     - 244.8 ps
    * - Top's sign-off, setup (SS) and hold (FF)
-     - +35.0 ps (``core_rel_valid[0]``), +10.3 ps (``core_rel_flow[84]``)
-     - +29.0 ps (``core_rel_valid[6]``), +9.0 ps (``pbus_in[494]``)
+     - +89.2 ps (``core_gnt_ready[1]``), +7.6 ps (``pbus_in[526]``)
+     - +9.4 ps (``nic_data[128]``), +9.6 ps (``u_req_xbar.parked_classes[16]``)
    * - Flat timing across the hierarchy, setup (SS) and hold (FF)
-     - +33.6 ps, +7.1 ps
-     - +30.4 ps, +5.2 ps
+     - +37.0 ps, +7.7 ps
+     - +10.2 ps, +9.6 ps
    * - Shift mode setup at SS (``sched_rst_n``)
-     - +905.3 ps
-     - +810.4 ps
+     - +1,071.5 ps
+     - +1,000.3 ps
    * - Power at the workload
-     - 342.6 mW, 71.75 mW a shard
-     - 359.0 mW, 75.03 mW a shard
+     - 342.5 mW, 71.68 mW a shard
+     - 358.6 mW, 74.83 mW a shard
    * - Static drop, top's sign-off check
      - 1.36% (VDD), 1.45% (VSS)
-     - 1.44% (VDD), 1.52% (VSS)
+     - 1.43% (VDD), 1.52% (VSS)
    * - Static drop over both levels, flat
-     - 1.651% (VDD), 1.760% (VSS)
-     - 1.747% (VDD), 1.850% (VSS)
+     - 1.649% (VDD), 1.759% (VSS)
+     - 1.735% (VDD), 1.845% (VSS)
 
-Both columns come from the release run of release 1.1 (``release_1_1``), whose figures equal the
-run record of ``signoff_4``. The sections below give the 893 MHz grade's figures of release 1.0
-(``signoff_3``, ``top_route_2``) where they name those runs; the top's 893 MHz layout of release 1.1
-differs from release 1.0's through the changes of ``grade950_attempt_1`` (timing views on wires,
-the shards' clocks lined up with the top's, hold buffers taken off setup paths), so for release 1.1
-its figures are those of the table above.
+Both columns come from the release run of release 1.2 (``release_1_2``), whose figures equal the
+run record of ``signoff_5``; the clock arrivals are sign-off's ``clocks`` check. The sections below
+give the 893 MHz grade's figures of release 1.0 (``signoff_3``, ``top_route_2``) where they name
+those runs; the top's layouts of releases 1.1 and 1.2 differ from release 1.0's through the changes
+of ``grade950_attempt_1`` (timing views on wires, the shards' clocks lined up with the top's, hold
+buffers taken off setup paths) and of ``spare_cells_1`` (spare cells), so for release 1.2 its
+figures are those of the table above.
 
 Inside the block, each shard's ports keep 616 ps for the top's wires and pin buffers at both
 grades, and the shard has the rest of the period: 503.8 ps at 893 MHz and 436.6 ps at 950 MHz.
@@ -154,10 +155,10 @@ The top delays each shard's clock pin so that the shard's registers and the top'
 The Liberty views of both levels state on each clock pin the minimum period that the level's own
 register paths allow at that corner, on the final layout's wires: the period less the worst setup
 slack of those paths. Port paths are left out, because you time them through the views' setup and
-clock-to-output arcs. The shard's slow view states 1,089.16 ps at 893 MHz and 1,016.83 ps at
-950 MHz, so the top's minimum-period item passes by 30.6 ps and 35.8 ps (``signoff_4``); the top's
-slow view of the 950 MHz grade states 1,005.73 ps on ``sched_clk`` and 811.71 ps on ``bus_clk``
-(``make handoff GRADE=950`` on the layouts of ``signoff_4``). Release 1.0's views stated the period
+clock-to-output arcs. The shard's slow view states 1,091.15 ps at 893 MHz and 1,027.99 ps at
+950 MHz, so the top's minimum-period item passes by 28.6 ps and 24.6 ps (``signoff_5``); the top's
+slow view states 1,039.08 ps on ``sched_clk`` and 787.83 ps on ``bus_clk`` at 893 MHz, and
+1,018.22 ps and 842.46 ps at 950 MHz (``make handoff`` of each grade in ``release_1_2``). Release 1.0's views stated the period
 less 4 ppm, a figure of the view writer's own (``shard_views_1``).
 
 Outline and pins

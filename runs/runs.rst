@@ -294,6 +294,10 @@ overflow was not read from those runs.
 Release 1.1 (commit f26fd4e), with both grades' clean sign-off, hand-off views, their check and the
 release runs of both levels at each grade, is in `release_1_1 <release_1_1.rst>`_.
 
+Release 1.2 (commit 865b9bc), with both grades' clean sign-off, hand-off views, their check, the
+release runs of both levels at each grade and the attempts that did not finish, is in
+`release_1_2 <release_1_2.rst>`_.
+
 Spare cells in both levels, with the changes that kept the 950 MHz shard in its utilization band
 and the top's timing, are in `spare_cells_1 <spare_cells_1.rst>`_. The flow's final timing on
 sign-off's extraction is in `timing_correlation_1 <timing_correlation_1.rst>`_ (release 1.1's

@@ -10,32 +10,31 @@ crossbars, configuration and a 576-bit pass-through bus. Four copies of the hard
 
 ## Status
 
-Release 1.1 is commit f26fd4e, with two speed grades of `sched_clk`: 893 MHz, the default build,
-and 950 MHz (`GRADE=950`, 1.0526 ns). Its fresh clone gave **SIGNOFF PASS** at both levels of both
-grades, with the hand-off check and the release runs ([release_1_1](runs/release_1_1.rst)).
-Release 1.0 is commit a3be797, the 893 MHz grade alone ([release_1_0](runs/release_1_0.rst)).
-
-Since release 1.1 both levels carry spare cells for metal-only fixes (the plan, section Spare
-cells), a metal-only ECO stage takes a change onto them (`make eco`, integration notes, section
-ECOs), and the flow times its final layout and its post-route repair on sign-off's extraction, to
-0.001 ps of sign-off's slack at every path group. The run record of both grades,
-[signoff_5](runs/signoff_5.rst), signed the layouts with spare cells off at commit d963e02: the
-shard and the top each give **SIGNOFF PASS** at both grades, 28 and 29 checks passed (the record
-check is not judged in a run that renews the record), and every project check passes. The ECO
-stage, committed after d963e02, leaves those layouts as they are. Release 1.2, the clean-clone run
-of a release commit with these changes, has not been run yet, so they are not released. The
-figures below come from `signoff_5` (commit d963e02) unless they name another run.
+Release 1.2 is commit 865b9bc, with both speed grades of `sched_clk`: 893 MHz, the default
+build, and 950 MHz (`GRADE=950`, 1.0526 ns). Its fresh clone gave **SIGNOFF PASS** at both levels
+of both grades, with the hand-off check and the release runs ([release_1_2](runs/release_1_2.rst)).
+Release 1.2 adds to release 1.1 spare cells in both levels for metal-only fixes (the plan, section
+Spare cells), a metal-only ECO stage that takes a change onto them (`make eco`, integration notes,
+section ECOs), and the flow's final timing and post-route repair on sign-off's extraction, to
+0.001 ps of sign-off's slack at every path group. Its layouts are those of the run record of both
+grades, [signoff_5](runs/signoff_5.rst) (commit d963e02): the release runs' `record` check found
+every recorded figure again at both levels of both grades, within its tolerances. The figures below come from
+`signoff_5` unless they name another run. Release 1.1 is commit f26fd4e
+([release_1_1](runs/release_1_1.rst)), and release 1.0 commit a3be797, the 893 MHz grade alone
+([release_1_0](runs/release_1_0.rst)).
 
 What stays open, at both grades unless named:
 
-- Release 1.2: a fresh clone of the release commit is still to run `make signoff` for each grade,
-  the hand-off and its check, and the release runs of the sign-off command. The hand-off check
-  passed on the run record's layouts in the working tree.
-- The ECO stage was tried on scratch checkouts ([eco_trial_1](runs/eco_trial_1.rst)). It copies
-  whole fan-in cones, so a changed register with a deep cone is out of reach of the spares; the
-  changed registers are listed by hand; a new load on a base net is placed without regard to its
-  timing (the top trial kept +2.55 ps of setup); and the top trial ran on the spare plan before its
-  last changes, where the shard trial ran on both.
+- The ECO stage was tried on scratch checkouts. On release 1.2's base both trial changes pass all
+  seven of its sign-off checks, the top's with +41.0 ps of setup at SS
+  ([eco_trial_3](runs/eco_trial_3.rst)). The same top change missed setup by 72.8 ps with the
+  stage's earlier nearest-spare mapping ([eco_trial_2](runs/eco_trial_2.rst)); a change's
+  timing still depends on where the base put the spares near its path. The mapping's timing is an estimate (25 ps a
+  gate and 1.8 ps per um, taken from one path), and its moves stay within 16 um of each gate's
+  first place. The stage copies whole fan-in cones, so a changed register with a deep cone is out
+  of reach of the spares; the changed registers are listed by hand; a new load on a base net is
+  added without regard to that net's own paths (the shard trial's reset load cost 9.5 ps of setup
+  at FF, with 233 ps left). The 950 MHz grade was not tried.
 - The 950 MHz top keeps +9.4 ps of setup at SS (`nic_data[128]` to `u_ing1.nic_ready`), and
   +10.2 ps flat. After the route stage's third round, 93 of its paths were still within 40 ps of
   setup.
@@ -79,8 +78,8 @@ What stays open, at both grades unless named:
 | Coverage, mutants | lines and branches at least 90% | shard 100% and 100%, mutants 27 of 30 and 19 of 20 (3 survivors proved equivalent); top 100% and 99.68%, mutants 30 of 30 and 20 of 20 | the same | sign-off `coverage`, `mutants`; [mutants_1](runs/mutants_1.rst) |
 | Power at the workload | reported | top 342.5 mW, shard 71.68 mW | top 358.6 mW, shard 74.83 mW | sign-off `power` |
 | `fakeram_256x128` instances | none | none; an instance fails the build | the same | `make check-kit` |
-| Sign-off | SIGNOFF PASS at both levels | shard PASS, top PASS ([signoff_5](runs/signoff_5.rst)); releases 1.0 and 1.1 ([release_1_1](runs/release_1_1.rst)) | shard PASS, top PASS (`signoff_5`); release 1.1 | `make signoff` |
-| Hand-off constraints | worst slack of every mode and corner within 1 ps of sign-off | 12 of 12 sessions within 0.001 ps on d963e02's layouts ([signoff_5](runs/signoff_5.rst)); fails on a copy with one port budget taken out; release 1.1 the same | the same | [release_1_1](runs/release_1_1.rst) |
+| Sign-off | SIGNOFF PASS at both levels | shard PASS, top PASS ([signoff_5](runs/signoff_5.rst)); releases 1.0, 1.1 and 1.2 ([release_1_2](runs/release_1_2.rst)) | shard PASS, top PASS (`signoff_5`); releases 1.1 and 1.2 | `make signoff` |
+| Hand-off constraints | worst slack of every mode and corner within 1 ps of sign-off | 12 of 12 sessions within 0.001 ps in release 1.2's clean clone; fails on a copy with one port budget taken out | the same | [release_1_2](runs/release_1_2.rst) |
 
 ## Documents
 
