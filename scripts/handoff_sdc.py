@@ -95,7 +95,7 @@ def main():
     config = setup.load_config(level)
     modes = setup.modes(config)
     lefs, kit_dir = setup.kit_lefs(level)
-    definition = setup.ROOT / setup.BUILD_DIR / "layout" / level / "final" / f"{level}.def"
+    definition = setup.ROOT / setup.LAYOUT_DIR / level / "final" / f"{level}.def"
     if not definition.is_file():
         raise setup.SetupError(f"no final layout {definition}")
     libs = {}

@@ -15,6 +15,13 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 BUILD_DIR = os.environ.get("BUILD_DIR", "build")
 GRADE_SUFFIX = os.environ.get("GRADE_SUFFIX", "")
 
+# An ECO's folder with its slash, and the suffix that its runs add to each level's name
+ECO_ROOT = os.environ.get("ECO_ROOT", "")
+ECO_TAG = os.environ.get("ECO_TAG", "")
+
+# Layouts that the hand-off reads: the base's, or an ECO's under its folder
+LAYOUT_DIR = f"{ECO_ROOT}{BUILD_DIR}/layout"
+
 # Sign-off's corners where a configuration lists none, from the Corners section of its block help
 KIT_CORNERS = {"asap7": [("SS", "slow"), ("TT", "typical"), ("FF", "fast")]}
 ROLE_WORDS = {"slow": ("ss", "slow", "wc"), "typical": ("tt", "typ", "tc"), "fast": ("ff", "fast", "bc")}
@@ -24,18 +31,14 @@ class SetupError(Exception):
     pass
 
 
-def load_config(level):
-    """The level's sign-off configuration with its included files merged, at the grade that GRADE names."""
-    path = ROOT / "signoff" / f"{level}.toml"
-    if not path.is_file():
-        raise SetupError(f"no sign-off configuration {path}")
+def read_config(path, variables):
+    """A configuration file with its included files merged, the file's own entries first."""
     config = tomllib.loads(path.read_text())
-    variables = config.get("vars", {})
-    if "grade" in variables and os.environ.get("GRADE"):
-        variables["grade"] = os.environ["GRADE"]
+    for key, value in config.get("vars", {}).items():
+        variables.setdefault(key, value)
     included = config.pop("include", [])
     for name in [included] if isinstance(included, str) else included:
-        part = tomllib.loads((ROOT / expand(name, variables)).read_text())
+        part = read_config(ROOT / expand(name, variables), variables)
         for key, value in part.items():
             if isinstance(value, list) and isinstance(config.get(key), list):
                 config[key] = config[key] + value
@@ -43,6 +46,26 @@ def load_config(level):
                 config[key] = {**value, **config[key]}
             else:
                 config.setdefault(key, value)
+    return config
+
+
+def load_config(level):
+    """The level's sign-off configuration with its included files merged, at the grade that GRADE names.
+
+    An ECO's design is read through the level's own configuration with the entries of [vars] that
+    the ECO's run sets: ECO_ROOT is its folder and ECO_TAG the suffix of its run's name.
+    """
+    path = ROOT / "signoff" / f"{level}.toml"
+    if not path.is_file():
+        raise SetupError(f"no sign-off configuration {path}")
+    variables = {}
+    if os.environ.get("GRADE"):
+        variables["grade"] = os.environ["GRADE"]
+    if ECO_ROOT:
+        variables.update(root=ECO_ROOT, label=f"{level}{ECO_TAG}", shard_root=ECO_ROOT,
+                         shard_label=f"sch_shard{ECO_TAG}")
+    config = read_config(path, variables)
+    config["vars"] = variables
     return expand(config, variables)
 
 
@@ -59,7 +82,7 @@ def expand(value, variables):
 
 def signoff_folder(level):
     """Sign-off's default report folder of a level at the speed grade."""
-    return ROOT / "build" / "signoff" / f"{level}{GRADE_SUFFIX}"
+    return ROOT / "build" / "signoff" / f"{level}{ECO_TAG}{GRADE_SUFFIX}"
 
 
 def role_of(name):
@@ -167,8 +190,8 @@ def signoff_current(level):
     if not report.is_file():
         raise SetupError(f"no sign-off run of {level} ({report}): run make signoff first")
     inputs = json.loads(report.read_text()).get("inputs", {})
-    judged = [name for name in inputs if name.startswith((f"{BUILD_DIR}/layout/", "constraints/"))]
-    if f"{BUILD_DIR}/layout/{level}/final/{level}.def" not in judged:
+    judged = [name for name in inputs if name.startswith((f"{LAYOUT_DIR}/", "constraints/"))]
+    if f"{LAYOUT_DIR}/{level}/final/{level}.def" not in judged:
         raise SetupError(f"the sign-off run of {level} names no final layout among its inputs")
     for name in judged:
         path = ROOT / name

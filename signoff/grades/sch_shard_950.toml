@@ -1,5 +1,5 @@
 # Shard at 950 MHz
-name = "sch_shard-950"
+name = "$label-950"
 design = "${root}designs/sch_shard-950.json"
 
 [files]
@@ -19,3 +19,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_mevents_per_s"
 min = 316.5
+
+# Name of the run and folder of the base layout. An ECO's run gives its own label (flow/eco/eco.mk).
+[vars]
+label = "sch_shard"
+build = "build/grade950"
