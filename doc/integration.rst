@@ -257,6 +257,30 @@ The pin is timed to the first synchronizer flop with a maximum delay of one func
 report, ``top_route_2``). The reset simulation holds ``sched_rst_n`` low for 16 cycles and passes on
 the RTL and the synthesized netlists (``signoff_3``). A shorter reset was not simulated.
 
+Class quanta in release 1.3
+---------------------------
+
+Release 1.3 changes one outcome at the ports from release 1.2. A class quantum write (ingress code
+2) to a class below ``NUM_CLASSES`` (12) whose quantum is below 16,383 sets that class's quantum to
+16,383. Release 1.2 ignored such a write, and the class kept its quantum without any sign. 16,383 is
+the largest event cost and the smallest quantum for which one refill makes every eligible deficit
+positive. A quantum of 16,383 or more is still written as given, a write to class 12 to 15 is still
+ignored, the reset quantum is still 16,384, and the write still reaches all four shards through the
+ingress queues. The Quantum writes section of :doc:`interface` gives every case.
+
+Over time each always-ready class gets service (the sum of its granted costs) in proportion to its
+quantum, so quanta act as class weights, and weights below the floor all collapse to the same
+share. For example, firmware that gives four always-ready classes the weights 8:4:2:1 as quanta
+32,768, 16,384, 8,192 and 4,096 expects shares of 53%, 27%, 13% and 7%. Release 1.3 holds quanta
+32,768, 16,384, 16,383 and 16,383, which give shares of 40%, 20%, 20% and 20%. Release 1.2 left the
+last two classes at their earlier quanta (16,384 after a reset), which gives the same shares to
+within 0.01%. Neither release reports this, and no port reads a quantum back.
+
+Scale the weights so that the lightest class gets at least 16,383. Quanta 131,064, 65,532, 32,766
+and 16,383 give the 8:4:2:1 shares in both releases. With the 17-bit quantum field the largest
+ratio between two classes is therefore 131,071 to 16,383, just over 8:1, and a set of weights with
+a wider spread cannot be expressed.
+
 Port timing
 -----------
 

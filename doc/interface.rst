@@ -137,8 +137,9 @@ The flow number of a tag is the XOR fold
 
 so tags that fold to one flow number share that flow and its ordering. A flow class write whose
 class is ``NUM_CLASSES`` or more is dropped. A quantum write is sent to all four shards, and each
-shard ignores it if the class is ``NUM_CLASSES`` or more or the quantum is below 16,383. Set bits of
-a class set at ``NUM_CLASSES`` and above are ignored.
+shard ignores it if the class is ``NUM_CLASSES`` or more and otherwise sets the class's quantum to
+the written quantum or to 16,383, whichever is larger (see Quantum writes). Set bits of a class set
+at ``NUM_CLASSES`` and above are ignored.
 
 Normal operation
 ----------------
@@ -241,8 +242,8 @@ order they issue.
   and joins the tail of the list of its configured class if it has events, else it becomes idle.
 * A: an event is appended to F's events. An idle F becomes ready and joins the tail of the list of
   its configured class. A flow class write sets F's configured class only, which takes effect the
-  next time F joins a list. A quantum write sets the class's quantum. An event waits in its queue
-  while the link store is full, and the other slots go on.
+  next time F joins a list. A quantum write sets the class's quantum (see Quantum writes). An
+  event waits in its queue while the link store is full, and the other slots go on.
 * D: serves one request. Deficit round robin picks a class (below), the flow at the head of that
   class's list is bound to the requesting core, and its oldest event is granted and leaves the
   link store. The event's cost is taken from the class's deficit.
@@ -251,10 +252,11 @@ The deficit round robin keeps a pointer p. The eligible classes are those that a
 empty) and in the request's class set. If an eligible class has a deficit above 0, the first such
 class from p onwards (p, p+1 and so on, wrapping) is picked. Otherwise every eligible class's
 quantum is added to its deficit and the first eligible class after p (p+1 onwards, wrapping, p last)
-is picked. The pointer then moves to the picked class. A quantum is at least 16,383, the largest
-cost, so one refill makes every eligible deficit positive and a request is never missed while an
-eligible class is ready. Over time each always-ready class receives service (the sum of its
-granted costs) in proportion to its quantum.
+is picked. The pointer then moves to the picked class. Every quantum is at least 16,383, the
+largest cost, because a quantum write raises a smaller quantum to 16,383. One refill therefore
+makes every eligible deficit positive, and a request is never missed while an eligible class is
+ready. Over time each always-ready class receives service (the sum of its granted costs) in
+proportion to its quantum.
 
 ``cls_ready`` bit c is 1 while class c's list is not empty. ``cls_parked`` bit c is 1 while some
 bound flow of class c has queued events.
@@ -270,6 +272,52 @@ The D slot handles its two-entry request queue and a one-entry hold register in 
 
 A held request is therefore served in the first D slot after a flow of one of its classes joins a
 list.
+
+Quantum writes
+~~~~~~~~~~~~~~
+
+A quantum write (ingress code 2, or ``add_op`` 2 at a shard) to a class below ``NUM_CLASSES`` sets
+that class's quantum to the written quantum or to 16,383, whichever is larger. 16,383 is the largest
+event cost and so the smallest quantum for which one refill makes every eligible deficit positive.
+A quantum write to a class of ``NUM_CLASSES`` or more is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Quantum written
+     - Class's quantum after the write
+   * - Below ``NUM_CLASSES``
+     - 0
+     - 16,383
+   * - Below ``NUM_CLASSES``
+     - 16,382
+     - 16,383
+   * - Below ``NUM_CLASSES``
+     - 16,383
+     - 16,383
+   * - Below ``NUM_CLASSES``
+     - 16,384
+     - 16,384
+   * - Below ``NUM_CLASSES``
+     - 131,071
+     - 131,071
+   * - ``NUM_CLASSES`` or more (12 to 15)
+     - Any
+     - Unchanged, the write is ignored
+
+Release 1.3 changed the outcome of a quantum below 16,383: release 1.2 ignored such a write, and the
+class kept its quantum. The other rows are as in release 1.2, and the reset quantum stays 16,384.
+
+A shard applies a quantum write in the A slot that issues it, whether or not the quantum is raised.
+The new quantum is stored at the end of that cycle, so a refill in the D slot of the same frame
+and every later refill add the new quantum. A refill in an earlier D slot added the old one. The
+write changes neither the class's deficit nor the round-robin pointer, so a deficit refilled
+before the write keeps its value and is charged as before. The write does not wait on a full link
+store, but it waits behind any add ahead of it in the shard's add queue. At the top the write
+enters the four queues of its link one a cycle and travels with that link's adds, so each shard
+applies it in its own A slot, and the four shards may apply it in different cycles. A write to a
+class of ``NUM_CLASSES`` or more still enters all four queues and takes an A slot at each shard.
 
 Reset values
 ------------

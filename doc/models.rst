@@ -42,8 +42,9 @@ check, the per-core table with its pending bit, request dispatch by the rotating
 and grant and miss return. It is a transaction model and is not cycle exact.
 
 ``model/drr.py`` is the deficit round robin alone. Its tests show that two always-ready classes with
-equal quanta and costs 16,383 and 1,024 get equal service, and that a quantum write of 2,048 is
-ignored, so the 4:1 share of a quantum below the largest cost cannot arise.
+equal quanta and costs 16,383 and 1,024 get equal service, and that a quantum write of 2,048 sets
+the quantum to 16,383, so the 4:1 share of a quantum below the largest cost cannot arise (release
+1.2 ignored such a write).
 
 Protocol model
 --------------

@@ -234,10 +234,11 @@ Deficit round robin
 
 The pick, the refill of every eligible class and the pointer update take one cycle, in the D slot's
 S0. The cost of the granted event is known in S2 and is taken from the deficit before the next D
-slot three cycles later. The reset quantum is 16,384, and quantum writes below 16,383, the largest
-cost, are ignored. With any smaller quantum an event can cost more than one refill, the class keeps
-its share only through a growing negative deficit, and equal quanta give unequal service (costs
-8,192 and 1,024 with a quantum of 2,048 give a 4:1 share and a deficit that falls without bound).
+slot three cycles later. The reset quantum is 16,384, and a quantum write below 16,383, the largest
+cost, sets the class's quantum to 16,383 (release 1.2 ignored such a write, and the class kept its
+quantum). With any smaller quantum an event can cost more than one refill, the class keeps its
+share only through a growing negative deficit, and equal quanta give unequal service (costs 8,192
+and 1,024 with a quantum of 2,048 give a 4:1 share and a deficit that falls without bound).
 With quantum at least the largest cost, one refill makes every eligible deficit positive, the
 deficit stays within -16,382 to 131,071, and a 19-bit signed register holds it.
 

@@ -19,10 +19,13 @@ class DeficitRoundRobin:
         self.pointer = 0
 
     def write_quantum(self, cls, quantum):
-        # Drop a quantum below the largest cost, or one round could leave a class unserved
-        if cls >= self.num_classes or quantum < QUANTUM_MIN or quantum > QUANTUM_MAX:
+        """Set a class's quantum; return False when the write is ignored."""
+        if cls >= self.num_classes or quantum > QUANTUM_MAX:
             return False
-        self.quantum[cls] = quantum
+
+        # Raise a quantum below the largest cost to it, so that one refill still makes every
+        # eligible deficit positive (release 1.2 ignored such a write)
+        self.quantum[cls] = max(quantum, QUANTUM_MIN)
         return True
 
     def search(self, mask, start):

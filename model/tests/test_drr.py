@@ -2,7 +2,9 @@
 
 import random
 
-from model.drr import QUANTUM_RESET, DeficitRoundRobin
+import pytest
+
+from model.drr import QUANTUM_MIN, QUANTUM_RESET, DeficitRoundRobin
 
 
 def service(drr, costs, grants):
@@ -31,26 +33,50 @@ def test_equal_quanta_give_equal_service_with_unequal_costs():
     assert 0.99 < ratio < 1.01
 
 
-def test_quantum_below_largest_cost_is_ignored():
+# Quantum written and the class's quantum after the write, for a class below NUM_CLASSES
+QUANTUM_CASES = [(0, 16383), (16382, 16383), (16383, 16383), (16384, 16384), (131071, 131071)]
+
+
+@pytest.mark.parametrize("cls", [0, 11])
+@pytest.mark.parametrize("written, stored", QUANTUM_CASES)
+def test_quantum_write_cases(cls, written, stored):
+    drr = DeficitRoundRobin(12)
+    assert drr.write_quantum(cls, written)
+    assert drr.quantum[cls] == stored
+    assert drr.quantum[:cls] + drr.quantum[cls + 1:] == [QUANTUM_RESET] * 11
+
+
+@pytest.mark.parametrize("cls", [12, 15])
+@pytest.mark.parametrize("written", [0, 16382, 16383, 20000, 131071])
+def test_quantum_write_to_absent_class_is_ignored(cls, written):
+    drr = DeficitRoundRobin(12)
+    assert not drr.write_quantum(cls, written)
+    assert drr.quantum == [QUANTUM_RESET] * 12
+    assert DeficitRoundRobin(6).write_quantum(6, written) is False
+
+
+def test_quantum_below_largest_cost_is_raised():
     drr = DeficitRoundRobin(8)
-    assert not drr.write_quantum(0, 2048)
-    assert not drr.write_quantum(1, 2048)
-    assert drr.quantum[:2] == [QUANTUM_RESET, QUANTUM_RESET]
+    assert drr.write_quantum(0, 2048)
+    assert drr.write_quantum(1, 2048)
+    assert drr.quantum[:2] == [QUANTUM_MIN, QUANTUM_MIN]
 
     # Check that the 4:1 share of a 2,048 quantum against an 8,192 cost cannot arise
     served = service(drr, [8192, 1024], 20000)
+    print(f"service 8192-cost class {served[0]}, 1024-cost class {served[1]}")
     assert 0.99 < served[0] / served[1] < 1.01
 
 
-def test_quantum_write_limits():
+def test_raised_quantum_is_used_by_the_next_refill():
     drr = DeficitRoundRobin(8)
-    assert not drr.write_quantum(2, 16382)
-    assert drr.write_quantum(2, 16383)
-    assert drr.quantum[2] == 16383
-    assert drr.write_quantum(3, (1 << 17) - 1)
-    assert not drr.write_quantum(8, 20000)
-    assert not drr.write_quantum(15, 20000)
-    assert DeficitRoundRobin(6).write_quantum(6, 20000) is False
+    drr.deficit[0] = -100
+    drr.pointer = 0
+
+    # The write changes neither the deficit nor the pointer
+    assert drr.write_quantum(0, 0)
+    assert drr.deficit[0] == -100 and drr.pointer == 0
+    assert drr.pick(0b1) == 0
+    assert drr.deficit[0] == QUANTUM_MIN - 100
 
 
 def test_service_follows_quantum_ratio():

@@ -103,9 +103,73 @@ def test_class_write_out_of_range_and_quantum_write():
     assert shard.flows[4].cfg_class == 0
     shard.add(ADD_QUANTUM, 0, 20000 << 4 | 1)
     shard.add(ADD_QUANTUM, 0, 1000 << 4 | 2)
-    assert shard.drr.quantum[1] == 20000 and shard.drr.quantum[2] == 16384
+    assert shard.drr.quantum[1] == 20000 and shard.drr.quantum[2] == 16383
     shard.add(3, 4, 0)
     assert shard.flows[4].count == 0
+
+
+def quantum_data(cls, quantum):
+    return quantum << 4 | cls
+
+
+@pytest.mark.parametrize("cls", [0, 11])
+@pytest.mark.parametrize(
+    "written, stored", [(0, 16383), (16382, 16383), (16383, 16383), (16384, 16384), (131071, 131071)]
+)
+def test_quantum_write_cases_through_add(cls, written, stored):
+    shard = Shard(package_num_classes())
+    shard.sweep_left = 0
+    assert shard.add(ADD_QUANTUM, 0, quantum_data(cls, written))
+    assert shard.drr.quantum[cls] == stored
+    assert shard.drr.quantum[:cls] + shard.drr.quantum[cls + 1:] == [16384] * 11
+
+
+@pytest.mark.parametrize("cls", [12, 15])
+@pytest.mark.parametrize("written", [0, 16382, 20000, 131071])
+def test_quantum_write_to_absent_class_through_add_is_ignored(cls, written):
+    shard = Shard(package_num_classes())
+    shard.sweep_left = 0
+    assert shard.add(ADD_QUANTUM, 0, quantum_data(cls, written))
+    assert shard.drr.quantum == [16384] * 12
+
+
+def test_quantum_below_largest_cost_gives_no_4_to_1_share():
+    shard = fresh()
+    shard.add(ADD_FLOW_CLASS, 1, 1)
+    shard.add(ADD_QUANTUM, 0, quantum_data(0, 2048))
+    shard.add(ADD_QUANTUM, 0, quantum_data(1, 2048))
+    assert shard.drr.quantum[:2] == [16383, 16383]
+
+    # Keep flow 0 (class 0, cost 8,192) and flow 1 (class 1, cost 1,024) always ready
+    served = [0, 0]
+    costs = [8192, 1024]
+    for slot in (0, 1):
+        shard.add(ADD_EVENT, slot, event(slot, costs[slot]))
+    for core in range(20000):
+        request(shard, core % 64, 0b11)
+        kind, core_granted, slot, _ = shard.dequeue()
+        assert kind == "gnt"
+        served[slot] += costs[slot]
+        shard.add(ADD_EVENT, slot, event(slot, costs[slot]))
+        assert shard.release(core_granted, slot)
+    print(f"service 8192-cost class {served[0]}, 1024-cost class {served[1]}")
+    assert 0.99 < served[0] / served[1] < 1.01
+
+
+def test_raised_quantum_is_used_by_the_refill_of_its_frame():
+    shard = fresh()
+    shard.add(ADD_EVENT, 6, event(0x61, 100))
+    assert shard.phase() == 0 and shard.drr.deficit[0] == 0
+
+    # Quantum 0 to class 0 issues in the A slot, the request in the D slot of the same frame
+    assert shard.present("add", (ADD_QUANTUM, 0, quantum_data(0, 0)))
+    shard.step()
+    assert shard.present("req", (1, 0xFF))
+    shard.step()
+    assert shard.drr.quantum[0] == 16383 and shard.drr.deficit[0] == 0
+    shard.step()
+    assert shard.results[-1] == (2, ("gnt", 1, 6, 0x61))
+    assert shard.drr.deficit[0] == 16383 - 100
 
 
 def test_fifo_order_across_flows_in_one_class():

@@ -2,6 +2,9 @@
 
 import random
 
+import pytest
+
+from model.shard import package_num_classes
 from model.top import (
     BOUND,
     IDLE,
@@ -78,6 +81,32 @@ def test_class_set_write_and_coverage():
     # Ignore set bits at NUM_CLASSES and above
     top.ingress(class_set_word(5, 0xF01))
     assert top.class_sets[5] == 0x01
+
+
+@pytest.mark.parametrize("cls", [0, 11])
+@pytest.mark.parametrize(
+    "written, stored", [(0, 16383), (16382, 16383), (16383, 16383), (16384, 16384), (131071, 131071)]
+)
+def test_quantum_word_cases_reach_every_shard(cls, written, stored):
+    top = Top(package_num_classes())
+    top.ingress(quantum_word(cls, written))
+    assert all(queue[-1] == (2, 0, written << 4 | cls) for queue in top.adds)
+    top.run(12)
+    assert not any(top.adds) and not any(shard.queues["add"] for shard in top.shards)
+    for shard in top.shards:
+        assert shard.drr.quantum[cls] == stored
+        assert shard.drr.quantum[:cls] + shard.drr.quantum[cls + 1:] == [16384] * 11
+
+
+@pytest.mark.parametrize("cls", [12, 15])
+def test_quantum_word_to_absent_class_is_ignored_by_every_shard(cls):
+    top = Top(package_num_classes())
+    top.ingress(quantum_word(cls, 2048))
+    top.ingress(quantum_word(cls, 20000))
+    assert all(len(queue) == 2 for queue in top.adds)
+    top.run(12)
+    assert not any(top.adds) and not any(shard.queues["add"] for shard in top.shards)
+    assert all(shard.drr.quantum == [16384] * 12 for shard in top.shards)
 
 
 def test_request_table():
