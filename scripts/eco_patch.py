@@ -162,6 +162,96 @@ def base_instances(path):
     return found
 
 
+GATE_INPUTS = {
+    "INV": ["A"], "BUF": ["A"], "AND2": ["A", "B"], "OR2": ["A", "B"], "NAND2": ["A", "B"],
+    "NOR2": ["A", "B"], "XOR2": ["A", "B"], "AOI21": ["A1", "A2", "B"], "OAI21": ["A1", "A2", "B"],
+    "AO21": ["A1", "A2", "B"],
+}
+
+
+def write_gates(args):
+    """Check a gate-level patch against the base netlist and write it for the layout step.
+
+    Lines, with # for comments:
+      leaf LABEL pin INSTANCE PIN     the base net on that pin
+      leaf LABEL port PORT            the base net of that port
+      gate NAME FUNCTION PIN=VALUE... a new gate on a spare, Y= its output
+      endpoint INSTANCE PIN VALUE     moves that base pin to a new gate's output, or to tie (logic 0)
+    """
+    spare_functions = set()
+    for cell in read_config_list(args.config, args.variable):
+        spare_functions.add(function_of(f"{cell}_ASAP7_75t_R"))
+    pins, _ = read_lef_pins(args.lef)
+    inputs, outputs, instances, _ = read_netlist(args.base)
+    leaves, gates, endpoints, outputs_of = {}, [], [], {}
+    for number, raw in enumerate(Path(args.gates).read_text().splitlines(), 1):
+        line = raw.split("#")[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        where = f"{args.gates}:{number}"
+        if fields[0] == "leaf" and len(fields) == 5 and fields[2] == "pin":
+            _, label, _, name, pin = fields
+            if name not in instances:
+                fail(f"{where}: the base netlist has no instance {name}")
+            if pin not in instances[name][1]:
+                fail(f"{where}: {name} ({instances[name][0]}) has no connected pin {pin}")
+            leaves[label] = ("pin", name, pin)
+        elif fields[0] == "leaf" and len(fields) == 4 and fields[2] == "port":
+            _, label, _, port = fields
+            if port not in inputs and port not in outputs:
+                fail(f"{where}: the base netlist has no port {port}")
+            leaves[label] = ("port", port, "-")
+        elif fields[0] == "gate" and len(fields) >= 4:
+            _, name, function = fields[:3]
+            terms = dict(term.split("=", 1) for term in fields[3:])
+            if function not in GATE_INPUTS:
+                fail(f"{where}: {function} is no function that a spare serves")
+            if not any(kind in spare_functions for kind in (function, "AO21", "AOI21", "OAI21")):
+                fail(f"{where}: no spare group gives {function}")
+            if sorted(terms) != sorted(GATE_INPUTS[function] + ["Y"]):
+                fail(f"{where}: {function} {name} needs the pins {' '.join(GATE_INPUTS[function])} and Y")
+            if terms["Y"] in outputs_of or terms["Y"] in leaves:
+                fail(f"{where}: {terms['Y']} has two drivers")
+            outputs_of[terms["Y"]] = name
+            gates.append((name, function, terms))
+        elif fields[0] == "endpoint" and len(fields) == 4:
+            _, name, pin, value = fields
+            if name not in instances or pin not in instances[name][1]:
+                fail(f"{where}: the base netlist has no connected pin {name}/{pin}")
+            direction = pins.get(instances[name][0], {}).get(pin)
+            if direction != "INPUT":
+                fail(f"{where}: {name}/{pin} is no input pin ({direction})")
+            endpoints.append((name, pin, value))
+        else:
+            fail(f"{where}: cannot read '{line}'")
+    for name, function, terms in gates:
+        for pin in GATE_INPUTS[function]:
+            if terms[pin] not in leaves and terms[pin] not in outputs_of:
+                fail(f"gate {name} reads {terms[pin]}, which no leaf or gate gives")
+    for name, pin, value in endpoints:
+        if value != "tie" and value not in outputs_of:
+            fail(f"endpoint {name}/{pin} takes {value}, which no gate gives")
+    if not endpoints:
+        fail(f"{args.gates} moves no pin")
+
+    lines = ["\t".join(["leaf", label] + list(key)) for label, key in leaves.items()]
+    for name, function, terms in gates:
+        lines.append("\t".join(["gate", name, function]
+                               + [f"{pin}={terms[pin]}" for pin in sorted(terms)]))
+    for name, pin, value in endpoints:
+        lines.append("\t".join(["endpoint", name, pin, value]))
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    counts = {}
+    for _, function, _ in gates:
+        counts[function] = counts.get(function, 0) + 1
+    print(f"eco_patch: {len(gates)} gates ({', '.join(f'{k} {v}' for k, v in sorted(counts.items()))}), "
+          f"{len(leaves)} leaves, {len(endpoints)} base pins moved, "
+          f"{sum(1 for endpoint in endpoints if endpoint[2] == 'tie')} of them to the tie")
+    print(f"eco_patch: wrote {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Fan-in cones of an ECO's changed registers")
     sub = parser.add_subparsers(dest="command", required=True)
@@ -171,7 +261,16 @@ def main():
     design = sub.add_parser("design", help="write a design file that reads the patched RTL")
     design.add_argument("--design", required=True)
     design.add_argument("--rtl", required=True, help="folder of the patched copy of rtl/")
+    design.add_argument("--tb", help="folder of the patched copy of tb/")
+    design.add_argument("--plusargs", help="file of bench runs to add, one a line")
     design.add_argument("--out", required=True)
+    gates = sub.add_parser("gates", help="check a gate-level patch against the base netlist and write it")
+    gates.add_argument("--gates", required=True, help="gate-level patch of the ECO")
+    gates.add_argument("--base", required=True, help="netlist of the base layout")
+    gates.add_argument("--lef", nargs="+", required=True)
+    gates.add_argument("--config", required=True, help="the level's flow configuration")
+    gates.add_argument("--variable", default="SPARE_LOGIC_GROUP")
+    gates.add_argument("--out", required=True)
     cones = sub.add_parser("cones", help="write the patch of the changed registers")
     cones.add_argument("--netlist", required=True, help="resynthesized netlist")
     cones.add_argument("--registers", required=True, help="register record of that synthesis")
@@ -205,9 +304,32 @@ def main():
                 moved += 1
         if moved == 0:
             fail(f"{args.design} lists no file under rtl/")
+        benches = 0
+        if args.tb:
+            tb = args.tb.rstrip("/")
+            for index, name in enumerate(data["bench"]["files"]):
+                if name.startswith("tb/"):
+                    data["bench"]["files"][index] = tb + name[2:]
+                    benches += 1
+            if benches == 0:
+                fail(f"{args.design} lists no bench file under tb/")
+        added = []
+        if args.plusargs:
+            for line in Path(args.plusargs).read_text().splitlines():
+                line = line.split("#")[0].strip()
+                if line:
+                    added.append(line)
+            if not added:
+                fail(f"{args.plusargs} gives no bench run")
+            data["bench"]["plusargs"] += added
         Path(args.out).parent.mkdir(parents=True, exist_ok=True)
         Path(args.out).write_text(json.dumps(data, indent=1) + "\n")
-        print(f"eco_patch: {args.out} reads {moved} files from {rtl}")
+        print(f"eco_patch: {args.out} reads {moved} files from {rtl}, {benches} bench files from {args.tb}, "
+              f"and adds {len(added)} bench runs")
+        return
+
+    if args.command == "gates":
+        write_gates(args)
         return
 
     spare_functions = set()

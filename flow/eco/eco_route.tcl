@@ -49,7 +49,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 puts "ECO $eco: [dict size $leaves] leaves, [llength $flops] new registers, [llength $gates] gates,\
-  [llength $endpoints] changed registers"
+  [llength $endpoints] base pins moved"
 
 # Find the leaves in the base layout
 set leaf_net {}
@@ -238,15 +238,17 @@ proc mean_place {points} {
   return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
 }
 
-# Place the changed registers
+# Place the moved pins
 set readers {}
 foreach entry $endpoints {
   lassign $entry name pin source
   set inst [$block findInst $name]
   if {$inst == "NULL" || [$inst findITerm $pin] == "NULL"} {
-    utl::error FLW 1004 "ECO: the base layout has no register pin $name/$pin."
+    utl::error FLW 1004 "ECO: the base layout has no pin $name/$pin."
   }
-  dict lappend readers $source [centre $inst]
+  if {$source ne "tie"} {
+    dict lappend readers $source [centre $inst]
+  }
 }
 
 # Link each new cell to the places and cells it meets. A port or a leaf with a tree of copies
@@ -472,12 +474,57 @@ proc leaf_arrival {label x y} {
   return [dict get $leaf_arrival_cache $key]
 }
 
-# Clock arrival at each changed register
+# Clock of a moved pin: its register's, or for a gate's input the earliest of the registers that
+# the gate's output reaches through at most four gates
+proc endpoint_clock {inst} {
+  set queue [list $inst]
+  set seen {}
+  set earliest ""
+  for {set depth 0} {$depth <= 4 && [llength $queue]} {incr depth} {
+    set next {}
+    foreach current $queue {
+      if {[dict exists $seen $current]} {
+        continue
+      }
+      dict set seen $current 1
+      set clocked 0
+      foreach iterm [$current getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK CK}} {
+          set clocked 1
+        }
+      }
+      if {$clocked} {
+        set arrival [clock_arrival $current]
+        if {$earliest eq "" || $arrival < $earliest} {
+          set earliest $arrival
+        }
+        continue
+      }
+      foreach net [driven $current] {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend next [$iterm getInst]
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+  if {$earliest eq ""} {
+    utl::error FLW 1011 "ECO: no register within four gates of [$inst getName]."
+  }
+  return $earliest
+}
+
+# Clock arrival at each moved pin
 set reader_clocks {}
 foreach entry $endpoints {
   lassign $entry name pin source
+  if {$source eq "tie"} {
+    continue
+  }
   set inst [$block findInst $name]
-  dict lappend reader_clocks $source [concat [centre $inst] [clock_arrival $inst]]
+  dict lappend reader_clocks $source [concat [centre $inst] [endpoint_clock $inst]]
 }
 
 # Combinational gates in order from the leaves and the new registers, which start paths, then the
@@ -867,14 +914,45 @@ foreach entry $used {
     [[$spare getMaster] getName] [microns $sx] [microns $sy] [microns $distance]]
 }
 
-# Move the D pins to the new cones
+# Tie net of the spare group nearest a point, for a pin held at 0
+proc nearest_tie {x y} {
+  set best ""
+  set best_distance ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match spare_*_low [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [centre [$iterm getInst]] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1012 "ECO: the base layout has no spare group's tie net."
+  }
+  return $best
+}
+
+# Move the pins to the new cones, or to a group's tie
 foreach entry $endpoints {
   lassign $entry name pin source
   set inst [$block findInst $name]
   set iterm [$inst findITerm $pin]
   lassign [centre $inst] x y
   set old [$iterm getNet]
-  set net [value_net $source $x $y]
+  if {$source eq "tie"} {
+    set net [nearest_tie $x $y]
+    $net setDoNotTouch 0
+  } else {
+    set net [value_net $source $x $y]
+  }
   $iterm disconnect
   $iterm connect $net
   lappend touched $old $net
@@ -938,6 +1016,13 @@ puts $eco_report "fill\t$fill_before\t$fill_after"
 puts "ECO $eco: fill cells $fill_before before filling, $fill_after after"
 if {$fill_after != $fill_before} {
   utl::warn FLW 1007 "ECO: filling added [expr {$fill_after - $fill_before}] cells, so some site was empty."
+}
+
+# Hold the tie nets again
+foreach net [$block getNets] {
+  if {[string match spare_*_low [$net getName]]} {
+    $net setDoNotTouch 1
+  }
 }
 
 close $eco_report
