@@ -262,7 +262,7 @@ def main():
     design.add_argument("--design", required=True)
     design.add_argument("--rtl", required=True, help="folder of the patched copy of rtl/")
     design.add_argument("--tb", help="folder of the patched copy of tb/")
-    design.add_argument("--plusargs", help="file of bench runs to add, one a line")
+    design.add_argument("--plusargs", help="file of bench runs, one a line: a run to add, or OLD -> NEW")
     design.add_argument("--out", required=True)
     gates = sub.add_parser("gates", help="check a gate-level patch against the base netlist and write it")
     gates.add_argument("--gates", required=True, help="gate-level patch of the ECO")
@@ -314,18 +314,28 @@ def main():
             if benches == 0:
                 fail(f"{args.design} lists no bench file under tb/")
         added = []
+        replaced = 0
         if args.plusargs:
+            runs = data["bench"]["plusargs"]
             for line in Path(args.plusargs).read_text().splitlines():
                 line = line.split("#")[0].strip()
-                if line:
+                if not line:
+                    continue
+                if "->" in line:
+                    old, new = (part.strip() for part in line.split("->", 1))
+                    if old not in runs:
+                        fail(f"{args.plusargs}: the bench has no run '{old}' to replace")
+                    runs[runs.index(old)] = new
+                    replaced += 1
+                else:
                     added.append(line)
-            if not added:
+            if not added and not replaced:
                 fail(f"{args.plusargs} gives no bench run")
-            data["bench"]["plusargs"] += added
+            runs += added
         Path(args.out).parent.mkdir(parents=True, exist_ok=True)
         Path(args.out).write_text(json.dumps(data, indent=1) + "\n")
         print(f"eco_patch: {args.out} reads {moved} files from {rtl}, {benches} bench files from {args.tb}, "
-              f"and adds {len(added)} bench runs")
+              f"adds {len(added)} bench runs and replaces {replaced}")
         return
 
     if args.command == "gates":

@@ -25,3 +25,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Only the patch's nets and the base nets that it meets are routed again
+[[goal]]
+figure = "nets_rerouted"
+max = 80
