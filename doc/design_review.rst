@@ -166,7 +166,8 @@ These cases were found later by reading the plan and the requirements.
        costly class's deficit falls by 6,144 a round until its register wraps.
      - High
      - Reset quantum 16,384, quantum writes below 16,383 (the largest cost) ignored, deficit 19 bits
-       signed.
+       signed. Release 1.3 changed the rule for such writes, which now set the quantum to 16,383
+       (see Release 1.3 quantum clamp review).
      - ``sch_shard`` bench ``+test=config`` (equal service for costs 16,383 and 1,024); reference
        model unit test
      - closed
@@ -234,3 +235,173 @@ cases through cycle by cycle with a harness around ``rel_xbar`` and the top benc
        the cycle its grant enters the link's output stage. Counts updated.
      - ``auriga_sch`` bench ``+test=backpressure``
      - closed in the text
+
+Release 1.3 quantum clamp review
+--------------------------------
+
+Release 1.3 raises a quantum write below 16,383 to a class below ``NUM_CLASSES`` to 16,383, as a
+metal-only ECO on release 1.2's shard layouts. The change was reviewed independently of its design,
+from the requirements, the specification, the integration notes, the RTL patch of ``sch_drr`` and
+the gate-level patches for 893 MHz and 950 MHz. Cases were simulated on the patched RTL of the shard
+and of the top. Each gate-level patch was applied to its grade's final shard netlist, and the logic
+in front of every class's quantum flops and quantum clock gate was evaluated against the patched
+RTL. Class shares were computed with the reference model. Rows Q5 to Q11 are cases that showed no
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Q1
+     - After reset, link 1 alone sends one event to shard 1. Both NIC links then write class 3's
+       quantum in one cycle, 20,000 on link 0 and 30,000 on link 1. The top's dispatch passes the
+       two words to each shard by that shard's own link round robin, so shard 1 applies 20,000 and
+       then 30,000, while shards 0, 2 and 3 apply 30,000 and then 20,000. Shard 1 keeps 30,000 and
+       the other shards 20,000 until the next write to class 3. The specification says only that the
+       order between links is free, and the integration notes say that the Quantum writes section
+       gives every case.
+     - Medium
+     - The specification's Quantum writes section states that each shard orders the two links'
+       writes on its own, so the shards can end with different quanta, and that writes sent on one
+       link are applied in their order at every shard. The integration notes tell firmware to send
+       every quantum write on one NIC link. The RTL stays as it is.
+     - The quantum_clamp test of the top bench, with both links writing one class in one cycle (each
+       shard ends with one of the two values) and with one link (all four shards equal)
+     - closed in the text
+   * - Q2
+     - The integration notes advise quanta 131,064, 65,532, 32,766 and 16,383 for the weights
+       8:4:2:1. With classes 0 to 3 always ready, costs spread evenly from 0 to 16,383, and three
+       requests in four carrying the class set {0, 1, 2, 3} and one in four {3}, the reference model
+       gives shares of 28.5%, 14.2%, 7.1% and 50.2% over 400,000 grants. Of the full-set requests'
+       own service, class 3 takes 33.5% instead of 6.7%, because every request for class 3 alone
+       refills it when its deficit runs out and moves the pointer to it. With two classes at 16,383,
+       cost 1,000 and the sets {0, 1}, {0, 1}, {0, 1} and {1}, class 0 gets 6.6%. The specification
+       states without a condition that each always-ready class receives service in proportion to its
+       quantum.
+     - Medium
+     - The specification and the integration notes state that service follows the quanta only when
+       every request that one of the classes can serve carries all of them in its class set. The
+       notes show the mixed-set case above, so that firmware sets class sets and quanta together.
+       Weighted shares across different class sets would need another arbiter, an architecture
+       change that a metal-only ECO cannot make.
+     - Reference model unit tests ``test_mixed_class_sets_shift_the_shares`` and
+       ``test_shares_follow_quanta_with_full_class_sets``
+     - closed in the text
+   * - Q3
+     - A quantum write of 60,000 to class 3 is offered at a shard's add port in the first cycle in
+       which ``rst_n`` is low. ``add_ready`` is a register and still reads 1 in that cycle, so the
+       handshake completes at the next edge, which also clears the add queue. The write is lost, and
+       class 3's quantum is 16,384 after the sweep. The specification says that every ready and
+       valid output of a shard is 0 from the cycle its own reset is low. ``req_ready``,
+       ``rel_ready`` and ``gnt_valid`` are registers too and behave in the same way. At the top no
+       word reaches a shard in that cycle, because the top's own registers reset one cycle earlier.
+     - Low
+     - The specification states that a shard's readies and valids are 0 from the second cycle in
+       which ``rst_n`` is low, and that a transfer at the first rising edge with ``rst_n`` low is
+       discarded, as the shard bench already counts it. The RTL stays as it is.
+     - ``sch_shard`` bench ``+test=reset``, and the quantum_clamp test of the shard bench (a write
+       offered in the first reset cycle, quantum 16,384 after the sweep)
+     - closed in the text, the port stays as it is
+   * - Q4
+     - The rule for a quantum write is given in full three times in the specification: in the
+       Ingress word section, in the deficit round robin paragraph and in the Quantum writes section.
+       The requirements ask that a rule that verification needs be given once, and the three copies
+       can drift apart in the next change.
+     - Low
+     - The Quantum writes section keeps the rule and its table, and the other two places refer to
+       it.
+     - Text only
+     - closed in the text
+   * - Q5
+     - Quantum writes of 0, 16,382, 16,383, 16,384 and 131,071 to classes 0 to 4, and of 0, 20,000,
+       16,382 and 131,071 to classes 12 to 15, then one event of cost 100 and one request in each of
+       classes 0 to 4. The quanta read 16,383, 16,383, 16,383, 16,384 and 131,071, classes 5 to 11
+       keep 16,384, and the deficits after the refill and the charge read 16,283, 16,283, 16,283,
+       16,284 and 130,971.
+     - None
+     - None needed. The stored quanta match the Quantum writes table, and each refill adds the
+       stored quantum to a deficit of 0.
+     - The quantum_clamp test of the shard bench
+     - no fault
+   * - Q6
+     - A quantum write issues only in the A slot and a refill only in the D slot, so the two never
+       fall in one cycle. A write in the A slot followed by the D slot of the same frame refilled
+       class 5 with the new quantum (40,000, deficit 36,384 after a cost of 3,616). The charge of a
+       grant falls in the A slot two cycles after its D slot, so a charge and a write of one class
+       can fall in one cycle. Class 5, refilled to 16,384 and charged 16,383 in the cycle in which a
+       write of 0 issued, ended with deficit 1, and a later write set its quantum to 40,000.
+     - None
+     - None needed. The Quantum writes section gives both outcomes, the write and the charge change
+       different registers, and the RTL gives those outcomes.
+     - The quantum_clamp test of the shard bench
+     - no fault
+   * - Q7
+     - At the top, a quantum write of 100 to class 2, held valid on link 0 while ``sched_rst_n``
+       fell, was not taken during the reset and was taken in the first cycle in which ``nic_ready``
+       was 1 after the sweep. All four shards then stored 16,383. A write of 50,000 taken just
+       before the reset was never applied. At a shard, a write of 0 to class 3 offered from the
+       first cycle after ``rst_n`` rose was taken when ``add_ready`` rose after the sweep and stored
+       16,383. During reset every class's quantum clock gate is open and loads 16,384, whatever the
+       add port holds.
+     - None
+     - None needed. This is the behaviour that the Scheduler reset section gives, apart from the
+       first reset cycle at a shard (Q3).
+     - ``auriga_sch`` bench ``+test=reset``, and the quantum_clamp tests of the top bench and of the
+       shard bench
+     - no fault
+   * - Q8
+     - Class 5 is at the pointer and is picked in the D slot. A write to class 5 cannot fall in the
+       D slot, and it changes neither the deficit, the positive flag nor the pointer that the pick
+       reads. With the write placed 0 to 3 cycles ahead of the request, every run picked class 5 and
+       granted flow slot 8, and only the refill amount depended on the order of the write and the
+       refill (Q6).
+     - None
+     - None needed. The pick reads a quantum only through a refill in the same cycle, and the
+       Quantum writes section states which refill adds the new quantum.
+     - The quantum_clamp test of the shard bench
+     - no fault
+   * - Q9
+     - In each gate-level patch, quantum bits 0 to 6 pass an OR2 with BELOW, and bits 7 to 13 a
+       NAND2 of the inverted bit with ABOVE, which is the same function. BELOW is 1 for a quantum
+       below 16,384 (bits 16 to 14 at 0), which gives the same result as below 16,383, because
+       16,383 already has bits 13 to 0 set. Bits 16 to 14 need no change. Bit 14's flop still resets
+       to 1 and the AND2s still apply the reset after the clamp, so the reset quantum stays 16,384.
+       Tying input A of the OR5 (``_16146_`` at 893 MHz, ``remap1989`` at 950 MHz) removes the AND4
+       compare (``_16145_``, ``_16759_``) from the write enable. The changed cells reach only the
+       204 quantum flops and the twelve quantum clock gates. That logic was evaluated for all
+       131,072 quantum values with classes 0 to 15 and reset high and low, and on 16,384 random
+       states of the add queue, frame phase and sweep. It matched the patched RTL in every bit and
+       class at both grades. The same check of the unpatched netlists failed in all twelve classes.
+     - None
+     - None needed. Neither patch misses a bit or a class.
+     - The ECO's sign-off equivalence check at both grades, and the quantum_clamp test of the shard
+       bench on the ECO's netlists
+     - no fault
+   * - Q10
+     - With every quantum at least 16,383, the lowest deficit before a refill is 1 - 16,383 =
+       -16,382, so a refill leaves every eligible deficit at 1 or more, and the D slot never misses
+       while an eligible class is ready. In the reference model, 400,000 grants with costs up to
+       16,383 and quanta down to 16,383 picked a class with a positive deficit every time, and the
+       deficits stayed between -16,379 and 131,064, inside the plan's -16,382 to 131,071. A quantum
+       write takes one A slot at each shard and holds its NIC link for four cycles, as in release
+       1.2.
+     - None
+     - None needed. The throughput figures and the 19-bit deficit hold with the new floor.
+     - ``auriga_sch`` bench ``+test=workload``, ``sch_shard`` bench ``+test=config``
+     - no fault
+   * - Q11
+     - The integration notes' shares were recomputed. Quanta 32,768, 16,384, 8,192 and 4,096 give
+       53.3%, 26.7%, 13.3% and 6.7%. Release 1.3 holds 32,768, 16,384, 16,383 and 16,383, which give
+       40.0%, 20.0%, 20.0% and 20.0%, within 0.01% of release 1.2's shares with 16,384. Quanta
+       131,064, 65,532, 32,766 and 16,383 give 8:4:2:1, and 131,071 to 16,383 is 8.0004 to 1. The
+       reference model gave the same shares with every request carrying all four classes.
+     - None
+     - None needed for the figures. The advice needs the conditions of Q1 and Q2.
+     - The quantum_clamp test of the shard bench (the 16,383 floor)
+     - no fault

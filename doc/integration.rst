@@ -281,6 +281,12 @@ and 16,383 give the 8:4:2:1 shares in both releases. With the 17-bit quantum fie
 ratio between two classes is therefore 131,071 to 16,383, just over 8:1, and a set of weights with
 a wider spread cannot be expressed.
 
+The shares follow the quanta only among requests that carry all of the classes concerned in their
+class sets, so you set the cores' class sets together with the quanta (the deficit round robin
+paragraph of :doc:`interface` gives a mixed case). Send every quantum write on one NIC link. The
+four shards then apply writes in the order they were sent, while writes to one class from both
+links in one cycle can leave the shards with different quanta for that class.
+
 Port timing
 -----------
 
@@ -464,11 +470,11 @@ macro's figure.
 ECOs
 ----
 
-A change asked for as an ECO leaves the RTL and the layout scripts of the frozen design as they
-are, so that ``make layout`` still rebuilds its database. The ECO is a folder ``eco/NAME`` beside
-them, and ``make eco ECO=NAME`` takes it onto the routed layout of its level with spare cells and
-metal alone. No cell is added, moved or resized. :doc:`../runs/eco_trial_1` shows a trial of it
-at each level, and :doc:`../runs/eco_trial_3` the same trials on release 1.2's base.
+A change asked for as an ECO leaves the RTL, the testbench and the layout scripts of the frozen
+design as they are, so that ``make layout`` still rebuilds its database. The ECO is a folder
+``eco/NAME`` beside them, and ``make eco ECO=NAME`` takes it onto the routed layout of its level with
+spare cells and metal alone. No cell is added, moved or resized. Release 1.3 is such an ECO,
+``eco/quantum_clamp``, on release 1.2's shard (the plan, section Release 1.3 ECO).
 
 .. list-table::
    :header-rows: 1
@@ -476,24 +482,44 @@ at each level, and :doc:`../runs/eco_trial_3` the same trials on release 1.2's b
    * - File in ``eco/NAME``
      - Contents
    * - ``*.patch``
-     - The RTL change, for ``patch -p1`` at the checkout's root, applied in name order
+     - The RTL and testbench change, for ``patch -p1`` at the checkout's root, applied in name order
+   * - ``LEVEL.gates``, ``LEVEL-950.gates``
+     - The gate-level patch of the changed level at each grade, written against that grade's base
+       netlist (below)
    * - ``registers``
-     - The registers whose next state changes, by their RTL names (``u_lists.cls_parked[0]``), one
-       a line, with ``*`` as wildcard. New registers are found without a line.
-   * - ``sch_shard.toml`` or ``auriga_sch.toml``
-     - The ECO's sign-off configuration. It includes the level's own, sets ``name`` and holds a
-       ``[frozen]`` table whose start is the base layout's DEF, with ``base_layers``, ``pins`` and
-       ``outline`` kept.
+     - For a cone copy instead of a gate-level patch: the registers whose next state changes, by
+       their RTL names, one a line, with ``*`` as wildcard
+   * - ``LEVEL.plusargs``
+     - Bench runs that the ECO adds to a level's bench, one a line, or ``OLD -> NEW`` to replace a
+       run (sign-off allows 12 runs a bench)
+   * - ``sch_shard.toml``, ``auriga_sch.toml``
+     - The ECO's sign-off configurations. Each includes the level's own and adds a ``[frozen]``
+       table and the ECO's own goals. An ECO of the shard that also holds ``auriga_sch.toml``
+       signs the top off again around the changed shard.
+   * - ``after``
+     - The earlier ECOs that this one follows, one a line, oldest first
 
-A shard ECO's configuration, for instance, holds no more than this::
+A gate-level patch names the base's nets by the pins they meet and the new gates by their
+function. Its lines are:
 
-    include = ["signoff/sch_shard.toml"]
-    name = "sch_shard-eco-NAME"
+.. list-table::
+   :header-rows: 1
 
-    [frozen]
-    start = "build/layout/sch_shard/final/sch_shard.def"
-    keep = ["base_layers", "pins", "outline"]
-    reason = "a metal-only change on spare cells: cells stay where the base layout put them"
+   * - Line
+     - Meaning
+   * - ``leaf LABEL pin INSTANCE PIN``
+     - The base net on that pin, by the label ``LABEL``
+   * - ``leaf LABEL port PORT``
+     - The base net of a port
+   * - ``gate NAME FUNCTION PIN=VALUE ... Y=LABEL``
+     - A new gate on a spare (INV, BUF, AND2, OR2, NAND2, NOR2, XOR2, AOI21, OAI21 or AO21), its
+       inputs read from leaves or other gates
+   * - ``endpoint INSTANCE PIN VALUE``
+     - Moves that base input pin to a new gate's output, or to logic 0 with ``tie``
+
+``scripts/eco_patch.py`` checks every instance and pin against the base netlist before the layout
+step starts. The patch is proved by sign-off, whose ``equiv`` compares the layout with the
+resynthesized RTL and ``rtl`` with the patched RTL.
 
 Base layout
 ~~~~~~~~~~~
@@ -502,58 +528,84 @@ An ECO starts from the routed database of its level,
 ``build/layout_work/LEVEL/results/asap7/LEVEL/base/6_final.odb``, that ``make layout`` leaves. To
 rebuild exactly the base of an ECO in a later checkout, you check out the release commit that the
 ECO names, keep ``LAYOUT_THREADS`` at its default of 4 and run ``make layout`` with the tool
-versions of ``tools/README.rst``. The databases, DEF files and netlists then come out the same, as
-the trial's run record shows for the shard. The GDS files carry the time they were written, so they differ in those bytes only. The layout's stamps
-hold the thread count and the router's version, because a rebuild with either changed can place
-and route the level differently, and the ECO's spares and slack would then be another layout's.
+versions of ``tools/README.rst``. The databases, DEF files and netlists then come out the same:
+release 1.3's base equals release 1.2's byte for byte at both levels and grades
+(:doc:`../runs/eco_quantum_clamp_1`). The GDS files carry the time they were written, so they differ in
+those bytes only. The layout's stamps hold the thread count and the router's version, because a
+rebuild with either changed can place and route the level differently, and the ECO's spares and
+slack would then be another layout's.
+
+The next ECO starts from release 1.3's layouts. You list ``quantum_clamp`` in its ``after`` file,
+write its RTL and testbench patches against the patched copies in ``build/eco/quantum_clamp/``, and
+write its gate-level patch against release 1.3's netlist of the level,
+``build/eco/quantum_clamp/build/layout/LEVEL/final/LEVEL.v`` (``build/grade950/...`` at 950 MHz).
+``make eco`` then applies release 1.3's patches ahead of its own, starts from the flow variant
+``eco_quantum_clamp``, and reads the earlier ECO's spares as used. Its configuration's ``[frozen]``
+start is release 1.3's DEF, for instance
+``start = "build/eco/quantum_clamp/${build}/layout/sch_shard/final/sch_shard.def"``.
 
 Running an ECO
 ~~~~~~~~~~~~~~
 
-``make eco ECO=NAME`` runs four steps, each also a target of its own:
+``make eco ECO=NAME`` runs five steps, each also a target of its own:
 
-#. ``eco-rtl`` copies ``rtl/`` to ``build/eco/NAME/rtl``, applies the patches there and writes the
-   level's design file beside it, pointing at the copy.
+#. ``eco-rtl`` copies ``rtl/`` and ``tb/`` to ``build/eco/NAME/``, applies the patches there and
+   writes the design files of every configured level beside them, pointing at the copies.
 #. ``eco-synth`` synthesizes the copy with the project's synthesis, barred from every function that
    the spare groups lack, and proves the netlist against the patched RTL. This netlist is the
-   ECO's ``files.synth``.
-#. ``eco-cones`` copies the fan-in cones of the changed and the new registers out of that netlist
-   (``scripts/eco_patch.py``). A cone stops at registers, ports and macro pins, which the base
-   layout holds by name. Buffers and inverter pairs are left out. A base register whose next state
-   changes keeps its place, its D pin moves to the new cone, and its old cone stays in place.
+   ECO's ``files.synth``. A top around a changed shard keeps its own netlist, since its RTL is
+   unchanged.
+#. ``eco-patch`` checks the gate-level patch against the base netlist. Without one, it copies the
+   fan-in cones of the changed and the new registers out of the new netlist. A cone stops at
+   registers, ports and macro pins, which the base layout holds by name, and a changed register's
+   D pin moves to its new cone while the old cone stays in place.
 #. ``eco-layout`` runs ``flow/eco/eco_route.tcl`` on a copy of the base database, as the flow
    variant ``eco_NAME``, and then the level's own final stage on it: timing as sign-off times it,
    DEF, netlist, GDS, and for the shard its abstract and timing views. The results stand in
-   ``build/eco/NAME/build/layout/LEVEL``, with ``eco.rpt`` listing each spare used, the nets routed
-   again and the router's violations.
+   ``build/eco/NAME/build/layout/LEVEL``, with ``eco.rpt`` listing each spare used, each base pin
+   moved, the nets routed again and the router's violations.
+#. ``eco-top`` takes the top's routed base through its final stage again with the changed shard's
+   views, so that its GDS holds the new shard and its timing sees the new shard's views. The top's
+   own DEF comes out equal to the base's.
 
-The layout step maps each new register and gate, from the leaves on, onto the nearest free spare of
-its function that lies within 16 um of the mean of the pins it meets (``ECO_REACH``). Where none is
-free, a spare of another function serves with an input held on its group's tie net or two inputs
-joined, such as an AOI21 for a NAND2. New registers take the groups' flops, which the clock tree
-already clocks. That first mapping can send one path back and forth between groups, so the step
-then moves single gates to other free spares within their reach, or lets two gates trade spares,
-wherever that lowers the latest estimated arrival at a D pin after its register's clock, and on a
-tie the sum of the new nets' spans. The estimate starts from the base's timing at each leaf's pins
-and at the spare flops' clock pins, on the placement's parasitic estimates, and adds 25 ps a gate,
-1.8 ps per um of Manhattan distance and a gate's delay for each buffer that the rule below adds;
-``eco.rpt`` gives its figure before and after. The final stage and sign-off then time the layout
-itself. A new net that a weak spare (an ``xp`` size) drives farther than 12 um or to three
-pins gets a spare buffer (``ECO_BUFFER_SPAN``). The step then takes the wires off every net whose pins changed, routes
-them again with the flow's arguments and rounds, and fills. A gate that no spare within reach
-serves stops the step::
+The layout step maps each new gate, from the leaves on, onto the nearest free spare of its function
+that lies within 16 um of the mean of the pins it meets (``ECO_REACH``). Where none is free, a spare
+of another function serves with an input held on its group's tie net or two inputs joined, such as
+an AOI21 for a NAND2. New registers take the groups' flops, which the clock tree already clocks.
+That first mapping can send one path back and forth between groups, so the step then moves single
+gates to other free spares within their reach, or lets two gates trade spares, wherever that lowers
+the latest estimated arrival at a moved pin after its register's clock, and on a tie the sum of the
+new nets' spans. For a moved pin on a gate, the clock is that of the earliest register within four
+gates of it. The estimate starts from the base's timing at each leaf's pins and at the spare flops'
+clock pins, on the placement's parasitic estimates, and adds 25 ps a gate, 1.8 ps per um of
+Manhattan distance and a gate's delay for each buffer that the rule below adds; ``eco.rpt`` gives
+its figure before and after. The final stage and sign-off then time the layout itself. A new net
+that a weak spare (an ``xp`` size) drives farther than 12 um or to three pins gets a spare buffer
+(``ECO_BUFFER_SPAN``). The step then takes the wires off every net whose pins changed, routes them
+again with the flow's arguments and rounds, and fills. A gate that no spare within reach serves
+stops the step::
 
     [ERROR FLW-1003] ECO: no free spare serves gate NAME (FUNCTION) within the reach of 16.000 um
     from (X, Y) um.
 
-``make eco-signoff ECO=NAME`` signs the layout off with the ECO's configuration on ``frozen``,
-``equiv``, ``rtl``, ``drc``, ``lvs``, ``routing`` and ``slack``, into
-``build/eco/NAME/signoff``. It passes ``-D root=build/eco/NAME/`` so that the design file and
-``[files]`` of the level's configuration are read from the ECO's folder, while macros, modes and
-power sources stay the level's. You run the configuration through this target only: without that
-variable it reads the checkout's own files and compares the base with itself. Give ``ECO_CHECKS``
-to run some of the checks, each set into a folder of its own. The top's ``drc`` takes longest, so
-you start it on its own first.
+The spares near one spot run out first. The first quantum clamp patch took fourteen OR2s into the
+AND2s of the quantum bits, and the fourth group's OR2s and AO21s within reach were gone by the
+eighth; seven of the bits therefore take a NAND2 of the inverted bit, which NAND2, OAI21 and AOI21
+spares serve.
+
+``make eco-signoff ECO=NAME`` runs the whole sign-off of the ECO's configurations, the changed level
+first, with ``root`` and ``label`` set to the ECO's folder and name (and for the top, ``shard_root``
+and ``shard_label``), so that the design files and ``[files]`` are the ECO's and its runs go to
+``build/signoff/LEVEL-NAME``. Macros, modes and power sources stay the level's. You run the
+configurations through this target only: without those variables a configuration reads the
+checkout's own files and compares the base with itself. Give ``ECO_CHECKS`` to run some of the
+checks, each set into a folder of its own. ``make eco-bench ECO=NAME`` runs the bench groups of both
+configurations side by side, as CI does.
+
+``make signoff`` builds the base, lays release 1.3's ECO onto it (``RELEASE_ECO``, by default
+``quantum_clamp``), signs off both ECO configurations and runs the own checks on the ECO's design.
+``make signoff RELEASE_ECO=`` (or ``make signoff-base``) signs off the base alone, and ``make
+handoff`` collects the views of the design that ``RELEASE_ECO`` names.
 
 Open items
 ----------

@@ -136,9 +136,8 @@ The flow number of a tag is the XOR fold
 ``flow = tag[10:0] ^ tag[21:11] ^ {1'b0, tag[31:22]}``
 
 so tags that fold to one flow number share that flow and its ordering. A flow class write whose
-class is ``NUM_CLASSES`` or more is dropped. A quantum write is sent to all four shards, and each
-shard ignores it if the class is ``NUM_CLASSES`` or more and otherwise sets the class's quantum to
-the written quantum or to 16,383, whichever is larger (see Quantum writes). Set bits of a class set
+class is ``NUM_CLASSES`` or more is dropped. A quantum write is sent to all four shards, which
+apply it as the section Quantum writes gives. Set bits of a class set
 at ``NUM_CLASSES`` and above are ignored.
 
 Normal operation
@@ -253,10 +252,15 @@ empty) and in the request's class set. If an eligible class has a deficit above 
 class from p onwards (p, p+1 and so on, wrapping) is picked. Otherwise every eligible class's
 quantum is added to its deficit and the first eligible class after p (p+1 onwards, wrapping, p last)
 is picked. The pointer then moves to the picked class. Every quantum is at least 16,383, the
-largest cost, because a quantum write raises a smaller quantum to 16,383. One refill therefore
-makes every eligible deficit positive, and a request is never missed while an eligible class is
-ready. Over time each always-ready class receives service (the sum of its granted costs) in
-proportion to its quantum.
+largest cost (see Quantum writes). One refill therefore makes every eligible deficit positive, and
+a request is never missed while an eligible class is ready. Over time each always-ready class
+receives service (the sum of its granted costs) in proportion to its quantum, as long as every
+request that one of these classes can serve carries all of them in its class set. A request that
+carries only some of them refills and picks among those alone, so with mixed class sets the shares
+follow the mix of requests as well as the quanta. For instance, with quanta of 131,064, 65,532,
+32,766 and 16,383 on classes 0 to 3, costs spread evenly up to 16,383, and one request in four
+carrying class 3 alone, class 3 received 50.2% of the service in the reference model instead of
+6.7%.
 
 ``cls_ready`` bit c is 1 while class c's list is not empty. ``cls_parked`` bit c is 1 while some
 bound flow of class c has queued events.
@@ -318,6 +322,11 @@ store, but it waits behind any add ahead of it in the shard's add queue. At the 
 enters the four queues of its link one a cycle and travels with that link's adds, so each shard
 applies it in its own A slot, and the four shards may apply it in different cycles. A write to a
 class of ``NUM_CLASSES`` or more still enters all four queues and takes an A slot at each shard.
+
+Writes sent on one link are applied in their order at every shard. Each shard takes the two links'
+words by its own round robin, so two writes to one class from both links in one cycle can be
+applied in a different order at different shards, and the shards then keep different quanta for
+that class until the next write to it.
 
 Reset values
 ------------
@@ -398,9 +407,11 @@ one cycle later. A scheduler reset clears every queue, the core entries, the cla
 quanta to their reset values, and then each shard sweeps its flow contexts to idle (128 cycles).
 Every ready and every valid output of the top is 0 from the second rising edge of ``sched_clk``
 after ``sched_rst_n`` falls, the edge at which the synchronized reset goes low, until the sweep has
-ended, and every ready and valid output of a shard
-from the cycle its own reset is low, so no port takes a transfer while the logic behind it is in
-reset. Events in flight are lost, and a core must treat the reset as the loss of its binding. A
+ended, so no port of the top takes a transfer while the logic behind it is in reset. Every ready
+and valid output of a shard is 0 from the second cycle in which its own ``rst_n`` is low, because
+those outputs are registers. A transfer that completes at a shard port at the first rising edge
+with ``rst_n`` low is discarded with the queue it enters. The top never offers one there, because
+its own registers reset one cycle before the shards'. Events in flight are lost, and a core must treat the reset as the loss of its binding. A
 release of a flow granted before the reset is dropped, because the core's entry is idle. A release
 that a core was holding valid when the reset began is taken in the first cycle ``core_rel_ready``
 is 1 again, before the core can be bound anew, and so it is dropped. A core must not offer such a

@@ -128,3 +128,31 @@ def test_deficit_stays_in_range():
         assert eligible >> cls & 1
         drr.charge(cls, rng.randint(0, 16383))
         assert all(-16382 <= value <= (1 << 17) - 1 for value in drr.deficit)
+
+
+def shares(class_sets, quanta, grants=200000, seed=7, cost=None):
+    rng = random.Random(seed)
+    drr = DeficitRoundRobin(len(quanta))
+    for cls, quantum in enumerate(quanta):
+        drr.write_quantum(cls, quantum)
+    service = [0] * len(quanta)
+    for index in range(grants):
+        cls = drr.pick(class_sets[index % len(class_sets)])
+        spent = rng.randint(0, 16383) if cost is None else cost
+        drr.charge(cls, spent)
+        service[cls] += spent
+    return [value / sum(service) for value in service]
+
+
+def test_shares_follow_quanta_with_full_class_sets():
+    measured = shares([0b1111], [131064, 65532, 32766, 16383])
+    for share, expected in zip(measured, [8 / 15, 4 / 15, 2 / 15, 1 / 15]):
+        assert abs(share - expected) < 0.01
+
+
+def test_mixed_class_sets_shift_the_shares():
+    # Check that a request for class 3 alone refills it and moves the pointer to it
+    measured = shares([0b1111, 0b1111, 0b1111, 0b1000], [131064, 65532, 32766, 16383])
+    assert measured[3] > 0.45
+    two_classes = shares([0b11, 0b11, 0b11, 0b10], [16383, 16383], cost=1000)
+    assert two_classes[0] < 0.10
