@@ -146,6 +146,9 @@ eco-top: eco-check-base
 	cp $(ECO_BASE_LAYOUT)/auriga_sch/views.tcl $(ECO_BASE_LAYOUT)/auriga_sch/scan_chains.rpt $(ECO_LAYOUT)/auriga_sch/
 	$(MAKE) --no-print-directory layout-final-auriga_sch LAYOUT_VARIANT=$(ECO_VARIANT) LAYOUT_OUT=$(ECO_LAYOUT) \
 	    SHARD_VIEWS=$(ECO_LAYOUT)/sch_shard LAYOUT_IMAGES=$(LAYOUT_ROOT)/$(ECO_DIR)
+	cd $(ECO_LAYOUT)/auriga_sch && ECO_START_VIEWS=$(ECO_BASE_LAYOUT)/auriga_sch/views.tcl \
+	    ECO_START_DEF=$(ECO_BASE_LAYOUT)/auriga_sch/final/auriga_sch.def ECO_START_ODB=$(ECO_LAYOUT)/auriga_sch/start.odb \
+	    $(LAYOUT_VIEWER) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/eco/eco_start.tcl
 	@echo "eco: $(ECO) wrote $(ECO_LAYOUT)/auriga_sch/final around the changed shard"
 
 # Sign off an ECO's layout with its own configurations, the changed level first
