@@ -5,7 +5,9 @@ set -euo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 cd "$root"
 build=${BUILD_DIR:-build}
-work=$build/own_checks/flat
+eco_root=${ECO_ROOT:-}
+eco_tag=${ECO_TAG:-}
+work=$eco_root$build/own_checks/flat
 laypnr=${LAYPNR:-laypnr}
 limit_s=${FLAT_TIMEOUT_S:-1800}
 mkdir -p "$work"
@@ -16,6 +18,8 @@ fail() {
 }
 
 command -v "$laypnr" > /dev/null || fail "no timer $laypnr"
+[[ -n $eco_root && -n $eco_tag || -z $eco_root && -z $eco_tag ]] || fail "ECO_ROOT and ECO_TAG must be set together"
+[[ -z $eco_root || -d $eco_root ]] || fail "no ECO folder $eco_root"
 
 # Pick the first existing file of a list
 first() {
@@ -29,26 +33,31 @@ first() {
 }
 
 # Netlists and parasitics of both levels at the speed grade, sign-off's extraction first, unless the
-# environment names them (TOP_NETLIST, SHARD_NETLIST, TOP_SPEF_SS, SHARD_SPEF_FF and so on)
-top_signoff=build/signoff/auriga_sch${GRADE_SUFFIX:-}
-shard_signoff=build/signoff/sch_shard${GRADE_SUFFIX:-}
+# environment names them (TOP_NETLIST, SHARD_NETLIST, TOP_SPEF_SS, SHARD_SPEF_FF and so on). An
+# ECO takes its parasitics from its own sign-off runs alone, so that none of the base's can stand in.
+top_signoff=build/signoff/auriga_sch$eco_tag${GRADE_SUFFIX:-}
+shard_signoff=build/signoff/sch_shard$eco_tag${GRADE_SUFFIX:-}
 top_netlist=${TOP_NETLIST:-}
 shard_netlist=${SHARD_NETLIST:-}
-[[ -n $top_netlist ]] || top_netlist=$(first $build/layout/auriga_sch/final/auriga_sch.v $top_signoff/layout/final.v)
-[[ -n $shard_netlist ]] || shard_netlist=$(first $build/layout/sch_shard/final/sch_shard.v $shard_signoff/layout/final.v)
-[[ -s $top_netlist ]] || fail "no final netlist of the top"
-[[ -s $shard_netlist ]] || fail "no final netlist of the shard"
+[[ -n $top_netlist ]] || top_netlist=$(first $eco_root$build/layout/auriga_sch/final/auriga_sch.v $top_signoff/layout/final.v)
+[[ -n $shard_netlist ]] || shard_netlist=$(first $eco_root$build/layout/sch_shard/final/sch_shard.v $shard_signoff/layout/final.v)
+[[ -s $top_netlist ]] || fail "no final netlist of the top (looked for $eco_root$build/layout/auriga_sch/final/auriga_sch.v and $top_signoff/layout/final.v)"
+[[ -s $shard_netlist ]] || fail "no final netlist of the shard (looked for $eco_root$build/layout/sch_shard/final/sch_shard.v and $shard_signoff/layout/final.v)"
 for corner in SS FF; do
+  top_spefs=($top_signoff/parasitics/$corner.spef)
+  shard_spefs=($shard_signoff/parasitics/$corner.spef)
+  if [[ -z $eco_root ]]; then
+    top_spefs+=($build/route/so_top/parasitics/$corner.spef $build/layout_work/auriga_sch/results/asap7/auriga_sch/base/6_final.spef)
+    shard_spefs+=($build/route/so_shard/parasitics/$corner.spef $build/layout_work/sch_shard/results/asap7/sch_shard/base/6_final.spef)
+  fi
   override=TOP_SPEF_$corner
   top_spef=${!override:-}
-  [[ -n $top_spef ]] || top_spef=$(first $top_signoff/parasitics/$corner.spef $build/route/so_top/parasitics/$corner.spef \
-    $build/layout_work/auriga_sch/results/asap7/auriga_sch/base/6_final.spef)
+  [[ -n $top_spef ]] || top_spef=$(first "${top_spefs[@]}")
   override=SHARD_SPEF_$corner
   shard_spef=${!override:-}
-  [[ -n $shard_spef ]] || shard_spef=$(first $shard_signoff/parasitics/$corner.spef $build/route/so_shard/parasitics/$corner.spef \
-    $build/layout_work/sch_shard/results/asap7/sch_shard/base/6_final.spef)
-  [[ -s $top_spef ]] || fail "no parasitics of the top at $corner"
-  [[ -s $shard_spef ]] || fail "no parasitics of the shard at $corner"
+  [[ -n $shard_spef ]] || shard_spef=$(first "${shard_spefs[@]}")
+  [[ -s $top_spef ]] || fail "no parasitics of the top at $corner (looked for ${top_spefs[*]})"
+  [[ -s $shard_spef ]] || fail "no parasitics of the shard at $corner (looked for ${shard_spefs[*]})"
   declare "top_spef_$corner=$top_spef"
   declare "shard_spef_$corner=$shard_spef"
 done
