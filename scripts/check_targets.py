@@ -8,9 +8,15 @@ import os
 import re
 import sys
 
+from scan_chains import read_instances
+
 # Build folder and sign-off name suffix of the speed grade, as make sets them
 BUILD = os.environ.get("BUILD_DIR", "build")
 SUFFIX = os.environ.get("GRADE_SUFFIX", "")
+
+# An ECO's folder with its slash and the suffix of its sign-off runs, empty for the base
+ECO_ROOT = os.environ.get("ECO_ROOT", "")
+ECO_TAG = os.environ.get("ECO_TAG", "")
 
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAP)")
 TAP = re.compile(r"^TAPCELL")
@@ -23,6 +29,9 @@ ADDED = re.compile(r"^(input|output|rebuffer|split|load_slew|max_length|remap|wi
                    r"memory_clock|delay|port_buffer|PHY_EDGE|TAP_)")
 TIE = re.compile(r"^TIE(HI|LO)")
 BUS_FLOP = "u_pbus.stage"
+FUNCTION = re.compile(r"^([A-Z0-9]+?)x(p?\d+)")
+SPARE_OUTPUTS = ("Y", "QN")
+LEVELS = {"shard": "sch_shard", "top": "auriga_sch"}
 
 
 class Missing(Exception):
@@ -169,20 +178,89 @@ def figure(figures, name, path):
     return float(figures[name])
 
 
+def spare_cells(netlist):
+    # Spare cells of a level's final netlist: name to (master, function, free)
+    if not os.path.isfile(netlist):
+        raise Missing("no netlist %s" % netlist)
+    with open(netlist) as handle:
+        instances = read_instances(handle.read())
+    cells = {}
+    for master, name, pins, _, _ in instances:
+        name = name.lstrip("\\")
+        if not SPARE.match(name) or TIE.match(master):
+            continue
+        function = FUNCTION.match(master)
+        if not function:
+            raise Missing("%s: spare %s is a %s, of no known function" % (netlist, name, master))
+        free = not any(pins.get(pin) for pin in SPARE_OUTPUTS)
+        cells[name] = (master, function.group(1), free)
+    if not cells:
+        raise Missing("no spare cells in %s" % netlist)
+    return cells
+
+
+def free_text(cells):
+    functions = {}
+    for _, function, free in cells.values():
+        counts = functions.setdefault(function, [0, 0])
+        counts[0] += free
+        counts[1] += 1
+    free = sum(count for count, _ in functions.values())
+    return "%d of %d free: %s" % (free, len(cells), ", ".join(
+        "%s %d/%d" % (function, count, total) for function, (count, total) in sorted(functions.items())))
+
+
+def read_eco_report(path):
+    # Spare lines of an ECO report, each a dict of the header's columns
+    if not os.path.isfile(path):
+        raise Missing("no ECO report %s" % path)
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    header = ["spares", "gate", "function", "spare", "master", "x_um", "y_um", "distance_um"]
+    if "\t".join(header) not in lines:
+        raise Missing("%s has no spares header line" % path)
+    used = []
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] != "spare":
+            continue
+        if len(fields) != len(header):
+            raise Missing("%s:%d: spare line not understood: %s" % (path, number, " ".join(fields)))
+        entry = dict(zip(header[1:], fields[1:]))
+        try:
+            entry["distance_um"] = float(entry["distance_um"])
+        except ValueError:
+            raise Missing("%s:%d: distance %r is not a number" % (path, number, entry["distance_um"]))
+        used.append(entry)
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=".")
-    parser.add_argument("--shard-def", default=BUILD + "/layout/sch_shard/final/sch_shard.def")
-    parser.add_argument("--top-def", default=BUILD + "/layout/auriga_sch/final/auriga_sch.def")
-    parser.add_argument("--flat-ir", default=BUILD + "/flat_ir/flat_ir.json")
+    parser.add_argument("--shard-def", default=ECO_ROOT + BUILD + "/layout/sch_shard/final/sch_shard.def")
+    parser.add_argument("--top-def", default=ECO_ROOT + BUILD + "/layout/auriga_sch/final/auriga_sch.def")
+    parser.add_argument("--flat-ir", default=ECO_ROOT + BUILD + "/flat_ir/flat_ir.json")
     parser.add_argument("--shard-report", nargs="+",
-                        default=["build/signoff/sch_shard%s/report.json" % SUFFIX, BUILD + "/route/so_shard/report.json"])
+                        default=["build/signoff/sch_shard%s%s/report.json" % (ECO_TAG, SUFFIX),
+                                 ECO_ROOT + BUILD + "/route/so_shard/report.json"])
     parser.add_argument("--top-report", nargs="+",
-                        default=["build/signoff/auriga_sch%s/report.json" % SUFFIX, BUILD + "/route/so_top/report.json"])
+                        default=["build/signoff/auriga_sch%s%s/report.json" % (ECO_TAG, SUFFIX),
+                                 ECO_ROOT + BUILD + "/route/so_top/report.json"])
+    parser.add_argument("--base-shard-def", default=BUILD + "/layout/sch_shard/final/sch_shard.def",
+                        help="release layout that an ECO starts from")
+    parser.add_argument("--base-top-def", default=BUILD + "/layout/auriga_sch/final/auriga_sch.def")
+    parser.add_argument("--shard-eco-report", default=ECO_ROOT and ECO_ROOT + BUILD + "/layout/sch_shard/eco.rpt")
+    parser.add_argument("--top-eco-report", default=ECO_ROOT and ECO_ROOT + BUILD + "/layout/auriga_sch/eco.rpt")
     args = parser.parse_args()
     os.chdir(args.root)
+    if bool(ECO_ROOT) != bool(ECO_TAG):
+        print("targets: FAIL, ECO_ROOT and ECO_TAG must be set together", file=sys.stderr)
+        return 1
+    if ECO_ROOT:
+        print("targets: ECO in %s, sign-off runs LEVEL%s%s" % (ECO_ROOT, ECO_TAG, SUFFIX), flush=True)
 
-    lefs = glob.glob("build/kit/asap7/lef/*.lef") + [BUILD + "/layout/sch_shard/sch_shard.lef"]
+    lefs = glob.glob("build/kit/asap7/lef/*.lef") + [ECO_ROOT + BUILD + "/layout/sch_shard/sch_shard.lef"]
     rows = []
 
     # Judge one target: a check returns (figure text, passed) or raises Missing
@@ -297,6 +375,20 @@ def main():
             raise Missing("no flat drop report %s" % args.flat_ir)
         with open(args.flat_ir) as handle:
             flat = json.load(handle)
+
+        # Hold an ECO's flat drop to its own layouts and sign-off power, so that a run on other
+        # inputs left in the folder cannot stand in
+        if ECO_ROOT:
+            expected = {
+                "top_def": args.top_def,
+                "shard_def": args.shard_def,
+                "top_power": "build/signoff/auriga_sch%s%s/power/instances.tsv" % (ECO_TAG, SUFFIX),
+                "shard_power": "build/signoff/sch_shard%s%s/power/instances.tsv" % (ECO_TAG, SUFFIX),
+            }
+            for key, path in expected.items():
+                found = flat.get("inputs", {}).get(key)
+                if found is None or os.path.abspath(found) != os.path.abspath(path):
+                    raise Missing("%s was run on %s %s, not %s" % (args.flat_ir, key, found, path))
         worst = None
         for net in ("VDD", "VSS"):
             try:
@@ -309,6 +401,81 @@ def main():
             worst[1], worst[0], args.flat_ir, shard_drop + top_drop, shard_drop, top_drop)
         return text, worst[1] <= 3.0
 
+    defs = {"shard": args.shard_def, "top": args.top_def}
+    base_defs = {"shard": args.base_shard_def, "top": args.base_top_def}
+    eco_reports = {"shard": args.shard_eco_report, "top": args.top_eco_report}
+    netlists = {}
+
+    def spares_of(path):
+        if path not in netlists:
+            netlist = path[:-len(".def")] + ".v"
+            print("targets: reading spares of %s" % netlist, flush=True)
+            netlists[path] = spare_cells(netlist)
+        return netlists[path]
+
+    def free_spares(name):
+        def check():
+            return free_text(spares_of(defs[name])), "reported"
+        return check
+
+    def eco_spares():
+        # The changed level is the one with an ECO report, the shard if both have one. Every spare
+        # that its report names must be a logic spare of that level, free in the base and wired in
+        # the ECO, and every spare wired in the ECO must be named. The other level must use no spare
+        # and keep its layout.
+        reported = [name for name in LEVELS if eco_reports[name] and os.path.isfile(eco_reports[name])]
+        if not reported:
+            raise Missing("no ECO report (looked for %s)" % ", ".join(eco_reports.values()))
+        changed = reported[0]
+        used = read_eco_report(eco_reports[changed])
+        base = spares_of(base_defs[changed])
+        after = spares_of(defs[changed])
+        problems = []
+        print("targets: spares that the ECO used in %s (%s)" % (LEVELS[changed], eco_reports[changed]))
+        print("  %-28s %-20s %-13s %-14s %-9s %s" % ("spare", "gate", "gate function", "spare function",
+                                                        "group", "distance"))
+        for entry in used:
+            group = SPARE.match(entry["spare"])
+            group_text = "%s %s" % group.groups() if group else "none"
+            cell = after.get(entry["spare"])
+            print("  %-28s %-20s %-13s %-14s %-9s %.3f um" % (entry["spare"], entry["gate"], entry["function"],
+                                                               cell[1] if cell else "absent", group_text,
+                                                               entry["distance_um"]))
+            if not group or group.group(1) != "logic":
+                problems.append("%s is not a logic spare" % entry["spare"])
+            elif entry["spare"] not in after:
+                problems.append("%s is not in %s" % (entry["spare"], LEVELS[changed]))
+            elif after[entry["spare"]][0] != entry["master"]:
+                problems.append("%s is a %s, the report says %s" % (entry["spare"], after[entry["spare"]][0],
+                                                                   entry["master"]))
+            elif after[entry["spare"]][2]:
+                problems.append("%s drives nothing" % entry["spare"])
+            elif not base.get(entry["spare"], (None, None, False))[2]:
+                problems.append("%s was not free in the base" % entry["spare"])
+        named = {entry["spare"] for entry in used}
+        unnamed = sorted(name for name, cell in after.items() if not cell[2] and base.get(name, cell)[2]
+                         and name not in named)
+        if unnamed:
+            problems.append("%d spares wired but not in the report, such as %s" % (len(unnamed), unnamed[0]))
+        texts = ["%d spares of %s used" % (len(used), LEVELS[changed])]
+
+        # Hold the other level to its base
+        for other in LEVELS:
+            if other == changed:
+                continue
+            before = spares_of(base_defs[other])
+            wired = {name for name, cell in spares_of(defs[other]).items() if not cell[2] and before.get(name, cell)[2]}
+            if other in reported:
+                wired.update(entry["spare"] for entry in read_eco_report(eco_reports[other]))
+            moved = sorted(set(level(other, defs[other])["components"]) ^
+                           set(level("base " + other, base_defs[other])["components"]))
+            texts.append("%s used %d, %d components differ from the base" % (LEVELS[other], len(wired), len(moved)))
+            if wired:
+                problems.append("%s must use none and used %s" % (LEVELS[other], ", ".join(sorted(wired)[:3])))
+            if moved:
+                problems.append("%s differs from its base layout at %s" % (LEVELS[other], moved[0][0]))
+        return "; ".join(texts + problems), not problems
+
     judge("shard utilization", "52% +-1", utilization)
     judge("channels between shards", "12 um", channel)
     judge("outline aspect", "1.8 to 2.2", outline)
@@ -319,6 +486,10 @@ def main():
     judge("clock at port registers, shard", "figures", clocks("sch_shard", args.shard_report))
     judge("clock at port registers, top", "figures", clocks("auriga_sch", args.top_report))
     judge("IR drop, both levels", "3%", ir_sum)
+    judge("free spares, shard", "figures", free_spares("shard"))
+    judge("free spares, top", "figures", free_spares("top"))
+    if ECO_ROOT:
+        judge("ECO spares", "logic spares of the changed level only", eco_spares)
 
     # Print the table
     widths = [max(len(row[column]) for row in rows + [("target", "limit", "figure", "verdict")]) for column in range(4)]

@@ -43,6 +43,10 @@ MAX_THREADS = 4
 BUILD = os.environ.get("BUILD_DIR", "build")
 SUFFIX = os.environ.get("GRADE_SUFFIX", "")
 
+# An ECO's folder with its slash and the suffix of its sign-off runs, empty for the base
+ECO_ROOT = os.environ.get("ECO_ROOT", "")
+ECO_TAG = os.environ.get("ECO_TAG", "")
+
 
 class Failure(Exception):
     pass
@@ -951,15 +955,15 @@ def check(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Static IR drop of the top flattened with its shards")
-    parser.add_argument("--top-def", default=BUILD + "/layout/auriga_sch/final/auriga_sch.def")
-    parser.add_argument("--shard-def", default=BUILD + "/layout/sch_shard/final/sch_shard.def")
+    parser.add_argument("--top-def", default=ECO_ROOT + BUILD + "/layout/auriga_sch/final/auriga_sch.def")
+    parser.add_argument("--shard-def", default=ECO_ROOT + BUILD + "/layout/sch_shard/final/sch_shard.def")
     parser.add_argument("--kit", default="build/kit/asap7")
     parser.add_argument("--tech-lef", default="lef/asap7_tech_1x_201209.lef", help="inside the kit folder")
     parser.add_argument("--top-config", default="signoff/auriga_sch.toml")
     parser.add_argument("--shard-config", default="signoff/sch_shard.toml")
-    parser.add_argument("--top-power", default="build/signoff/auriga_sch%s/power/instances.tsv" % SUFFIX)
-    parser.add_argument("--shard-power", default="build/signoff/sch_shard%s/power/instances.tsv" % SUFFIX)
-    parser.add_argument("--out", default=BUILD + "/flat_ir")
+    parser.add_argument("--top-power", default="build/signoff/auriga_sch%s%s/power/instances.tsv" % (ECO_TAG, SUFFIX))
+    parser.add_argument("--shard-power", default="build/signoff/sch_shard%s%s/power/instances.tsv" % (ECO_TAG, SUFFIX))
+    parser.add_argument("--out", default=ECO_ROOT + BUILD + "/flat_ir")
     parser.add_argument("--volts", type=float, default=0.7, help="supply at the typical corner")
     parser.add_argument("--limit-pct", type=float, default=3.0, help="drop over both levels")
     parser.add_argument("--threads", type=int, default=MAX_THREADS)
@@ -971,6 +975,10 @@ def main():
     args.tech_lef = os.path.join(args.kit, args.tech_lef)
     args.commit = git_commit()
     try:
+        if bool(ECO_ROOT) != bool(ECO_TAG):
+            raise Failure("ECO_ROOT and ECO_TAG must be set together")
+        if ECO_ROOT:
+            say("ECO in %s, power from the sign-off runs LEVEL%s%s" % (ECO_ROOT, ECO_TAG, SUFFIX))
         if not 1 <= args.threads <= MAX_THREADS:
             raise Failure("--threads must be 1 to %d" % MAX_THREADS)
         return check(args)
