@@ -81,13 +81,40 @@ ci-floorplan:
 equiv-placed:
 	$(MAKE) equiv-sch_shard NETLIST=$(BUILD_DIR)/layout/sch_shard/placed.v
 
-# Build both levels, run the whole sign-off on each, one at a time on SIGNOFF_JOBS cores, and the
-# project's own checks
+# The ECO that the release ships on the frozen base, or none (RELEASE_ECO=) for the base alone
+RELEASE_ECO ?= quantum_clamp
+
+# Build both levels and the release's ECO, run the whole sign-off of each ECO configuration, one at
+# a time on SIGNOFF_JOBS cores, and the project's own checks on the ECO's design
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+ifneq ($(RELEASE_ECO),)
 signoff: layout
+	$(MAKE) eco ECO=$(RELEASE_ECO)
+	$(MAKE) eco-signoff ECO=$(RELEASE_ECO)
+	$(MAKE) own-checks ECO=$(RELEASE_ECO)
+else
+signoff: signoff-base
+endif
+
+# Sign off the base alone: both levels as make layout builds them, and the own checks on them
+.PHONY: signoff-base
+signoff-base: layout
 	$(SIGNOFF) run signoff/sch_shard.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/auriga_sch.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
+	$(MAKE) own-checks ECO=
+
+# The base's testbench, and the release ECO's testbench, coverage and mutants, side by side
+.PHONY: ci-bench
+ci-bench:
+	$(MAKE) --no-print-directory eco-rtl ECO=$(RELEASE_ECO)
+	status=0; \
+	$(MAKE) --no-print-directory bench CHECKS=$(CI_BASE_CHECKS) > $(BUILD_DIR)/ci_bench_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco-bench ECO=$(RELEASE_ECO) > $(BUILD_DIR)/ci_bench_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD_DIR)/ci_bench_base.log $(BUILD_DIR)/ci_bench_eco.log; \
+	exit $$status
+CI_BASE_CHECKS ?= lock,design,bench
 
 # Every check of a landing, step by step, going on after a failure so that each result is printed
 CI_STEPS := model-test check-kit ci-place ci-floorplan early equiv-placed bench
@@ -109,11 +136,16 @@ ci:
 
 # Collect the hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist,
 # parasitics of each sign-off corner and stand-alone constraints of each mode and corner, then check them
-# against sign-off. The top's own abstract is written here, one corner a session.
+# against sign-off. The top's own abstract is written here, one corner a session. The views are
+# those of the release's ECO, read from its folder and its sign-off runs.
 HANDOFF := $(BUILD_DIR)/handoff
 HANDOFF_WORK := $(BUILD_DIR)/handoff_work
 HANDOFF_JOBS ?= 4
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_ROOT := $(if $(RELEASE_ECO),build/eco/$(RELEASE_ECO)/)
+HANDOFF_TAG := $(if $(RELEASE_ECO),-$(RELEASE_ECO))
+HANDOFF_LAYOUT := $(HANDOFF_ROOT)$(BUILD_DIR)/layout
+handoff_env = ECO_ROOT=$(HANDOFF_ROOT) ECO_TAG=$(HANDOFF_TAG)
 
 .PHONY: handoff handoff-views handoff-check
 handoff: layout
@@ -123,32 +155,38 @@ handoff: layout
 # Parasitics and constraints come from the sign-off run, so stop before anything is written without it
 handoff-views:
 	@for level in $(LEVELS); do \
-	  test -f build/signoff/$$level$(GRADE_SUFFIX)/report.json \
-	    || { echo "handoff: no sign-off run of $$level$(GRADE_SUFFIX), run make signoff first"; exit 1; }; \
+	  test -f build/signoff/$$level$(HANDOFF_TAG)$(GRADE_SUFFIX)/report.json \
+	    || { echo "handoff: no sign-off run of $$level$(HANDOFF_TAG)$(GRADE_SUFFIX), run make signoff first"; exit 1; }; \
 	done
-	$(call layout_views,auriga_sch)
+	$(MAKE) --no-print-directory handoff-top-abstract \
+	    $(if $(RELEASE_ECO),LAYOUT_VARIANT=eco_$(RELEASE_ECO) LAYOUT_OUT=$(LAYOUT_ROOT)/$(HANDOFF_LAYOUT) \
+	    SHARD_VIEWS=$(LAYOUT_ROOT)/$(HANDOFF_LAYOUT)/sch_shard)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
-	  echo "handoff: $$level"; \
-	  cp $(BUILD_DIR)/layout/$$level/final/$$level.v $(BUILD_DIR)/layout/$$level/$$level.lef $(HANDOFF)/ || exit 1; \
-	  for view in slow typical fast; do cp $(BUILD_DIR)/layout/$$level/$${level}_$$view.lib $(HANDOFF)/ || exit 1; done; \
+	  echo "handoff: $$level from $(HANDOFF_LAYOUT)/$$level"; \
+	  cp $(HANDOFF_LAYOUT)/$$level/final/$$level.v $(HANDOFF_LAYOUT)/$$level/$$level.lef $(HANDOFF)/ || exit 1; \
+	  for view in slow typical fast; do cp $(HANDOFF_LAYOUT)/$$level/$${level}_$$view.lib $(HANDOFF)/ || exit 1; done; \
 	done
-	cp $(BUILD_DIR)/layout/sch_shard/final/sch_shard.gds $(HANDOFF)/
-	$(KLAYOUT_PYTHON) scripts/handoff_gds.py --top $(BUILD_DIR)/layout/auriga_sch/final/auriga_sch.gds \
-	    --block sch_shard $(BUILD_DIR)/layout/sch_shard/final/sch_shard.gds --out $(HANDOFF)/auriga_sch.gds
+	cp $(HANDOFF_LAYOUT)/sch_shard/final/sch_shard.gds $(HANDOFF)/
+	$(KLAYOUT_PYTHON) scripts/handoff_gds.py --top $(HANDOFF_LAYOUT)/auriga_sch/final/auriga_sch.gds \
+	    --block sch_shard $(HANDOFF_LAYOUT)/sch_shard/final/sch_shard.gds --out $(HANDOFF)/auriga_sch.gds
 	for level in $(LEVELS); do \
-	  $(PYTHON) scripts/handoff_sdc.py --level $$level --out $(HANDOFF) --work $(HANDOFF_WORK)/$$level \
+	  $(handoff_env) $(PYTHON) scripts/handoff_sdc.py --level $$level --out $(HANDOFF) --work $(HANDOFF_WORK)/$$level \
 	      --jobs $(HANDOFF_JOBS) || exit 1; \
 	done
 	ls -l $(HANDOFF)
+
+.PHONY: handoff-top-abstract
+handoff-top-abstract:
+	$(call layout_views,auriga_sch)
 
 # Time every level, mode and corner on the hand-off views alone, then show that a dropped port
 # budget fails
 handoff-check:
 	status=0; \
-	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --work $(BUILD_DIR)/handoff_check \
+	$(handoff_env) $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --work $(BUILD_DIR)/handoff_check \
 	    --jobs $(HANDOFF_JOBS) || status=1; \
-	$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --work $(BUILD_DIR)/handoff_check \
+	$(handoff_env) $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --work $(BUILD_DIR)/handoff_check \
 	    --case tests/cases/handoff_missing_budget.sed || status=1; \
 	exit $$status

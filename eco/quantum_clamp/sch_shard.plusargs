@@ -1,0 +1,1 @@
++test=config -> +test=config,quantum_clamp

@@ -25,6 +25,16 @@ every recorded figure again at both levels of both grades, within its tolerances
 
 What stays open, at both grades unless named:
 
+- Release 1.3 (a quantum write below 16,383 sets the quantum to 16,383, interface specification,
+  section Quantum writes) is in progress as the metal-only ECO `quantum_clamp` on release 1.2. Its
+  RTL patch, gate patches (17 gates on spares at each grade) and sign-off configurations are in
+  `eco/quantum_clamp/`; on both grades every physical sign-off check of both ECO configurations
+  passed with `--only` ([eco_quantum_clamp_1](runs/eco_quantum_clamp_1.rst)). Open: the testbench
+  patch is not finished (the top's scoreboard and directed test are missing), so the bench,
+  coverage and mutants of the ECO have not run and CI still runs the base's bench; no whole
+  sign-off of the ECO configurations, own checks on the ECO's design (their bad-input cases in
+  `tests/cases/` included) or hand-off of it has run; release 1.3 is not made. A shard port takes
+  an add transfer in the first reset cycle (design review, row Q3), which the top never offers.
 - The ECO stage was tried on scratch checkouts. On release 1.2's base both trial changes pass all
   seven of its sign-off checks, the top's with +41.0 ps of setup at SS
   ([eco_trial_3](runs/eco_trial_3.rst)). The same top change missed setup by 72.8 ps with the
@@ -105,7 +115,7 @@ RTL, and both testbenches with mutants and coverage under the sign-off command.
 | Command | What it does |
 |---|---|
 | `make` | Synthesizes both levels, takes them to GDS and checks the floorplan |
-| `make signoff` | Builds both levels, runs the whole sign-off on each and the project's own checks (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`) |
+| `make signoff` | Builds both levels and the release's ECO (`RELEASE_ECO`, `quantum_clamp`), runs the whole sign-off of each ECO configuration and the project's own checks on the ECO's design (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`); `make signoff-base`, or `RELEASE_ECO=`, signs off release 1.2's base alone |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, the flat drop over both levels, and the targets that sign-off does not measure |
 | `make handoff` | After `make signoff`: the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF at each sign-off corner, stand-alone SDC of each mode and corner), then the check of the hand-off constraints against sign-off's slacks |
 | `make kit` | The kit set-up script, `flow/kit_setup.sh`: copies the ASAP7 platform to `build/kit/` and deletes the withdrawn `fakeram_256x128` views; synthesis runs it first, so every later step uses that copy |
