@@ -456,3 +456,46 @@ testbench patch was not finished.
 ``frozen`` found no cell changed at either level, and the shard's rerouted nets within the bound of
 80. The shard's IR drop was 0.62% at 893 MHz and 0.65% at 950 MHz, its power 71.68 mW and 74.83 mW.
 No whole sign-off of the ECO configurations has run yet, so release 1.3 is not signed off.
+
+Testbench
+---------
+
+The testbench patch follows the new rule in the shard and top scoreboards and adds a directed test
+``quantum_clamp`` at each level (quanta 0, 16,382, 16,383, 16,384 and 131,071, classes 12 to 15, a
+write beside a refill and a charge, a write while the class is picked, writes around reset and, at
+the top, writes from both links in one cycle). Each level's bench file replaces one run with one
+that adds the test. Sign-off's bench check ran at 893 MHz with ``--only`` on the patched RTL and on
+release 1.2's RTL with the testbench patch alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``sch_shard``
+     - ``auriga_sch``
+   * - Patched RTL, lock, design and bench
+     - pass
+     - pass
+   * - Coverage, patched RTL
+     - 100% lines, 100% branches
+     - 100% lines, 99.68% branches
+   * - Mutants killed, patched RTL
+     - 27 of 30 and 19 of 20
+     - 30 of 30 and 20 of 20
+   * - Release 1.2's RTL
+     - fail
+     - fail
+
+The failing lines on release 1.2's RTL::
+
+    BENCH FAIL cycle 13555: grant of flow 207 (class mask 00000004) to core 2, but the deficit round robin picks class 1 (eligible 00000006)
+    BENCH FAIL test=config,class_sets,quantum_clamp cycle 10215: raised and ignored quantum writes: shard 0 class ratio 7.33 outside 0.6 to 1.7
+
+The shard's four survivors are those of release 1.2 (mutants 3, 13, 27 and 96, see
+:doc:`mutants_1`). Mutant 27 now stays equivalent because every quantum is at least 16,383 after
+the clamp, where that record gives the old reason. The top's missed branch is the one that release
+1.2 missed too. The top model takes writes to one class from both links within 400 cycles as
+leaving that class's quantum unknown, and that window is an assumption. The first bench runs
+failed to build the top's bench, because the ECO's design file kept the bench's include folder in
+the checkout; the ECO stage now points it at the patched copy, and the lock, design and bench
+checks then passed at both levels.

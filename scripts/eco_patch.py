@@ -313,6 +313,12 @@ def main():
                     benches += 1
             if benches == 0:
                 fail(f"{args.design} lists no bench file under tb/")
+
+            # Point the bench's include folders at the copy too, or the checkout's own files win
+            includes = data["bench"].get("inc", [])
+            for index, name in enumerate(includes):
+                if name == "tb" or name.startswith("tb/"):
+                    includes[index] = tb + name[2:]
         added = []
         replaced = 0
         if args.plusargs:

@@ -1,0 +1,1 @@
++test=config,class_sets -> +test=config,class_sets,quantum_clamp

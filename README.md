@@ -29,9 +29,9 @@ What stays open, at both grades unless named:
   section Quantum writes) is in progress as the metal-only ECO `quantum_clamp` on release 1.2. Its
   RTL patch, gate patches (17 gates on spares at each grade) and sign-off configurations are in
   `eco/quantum_clamp/`; on both grades every physical sign-off check of both ECO configurations
-  passed with `--only` ([eco_quantum_clamp_1](runs/eco_quantum_clamp_1.rst)). Open: the testbench
-  patch is not finished (the top's scoreboard and directed test are missing), so the bench,
-  coverage and mutants of the ECO have not run and CI still runs the base's bench; no whole
+  passed with `--only` ([eco_quantum_clamp_1](runs/eco_quantum_clamp_1.rst)). The testbench
+  patch passes on the patched RTL and fails on release 1.2's at both levels, with coverage and
+  mutants at release 1.2's figures, at 893 MHz. Open: CI still runs the base's bench alone; no whole
   sign-off of the ECO configurations, own checks on the ECO's design (their bad-input cases in
   `tests/cases/` included) or hand-off of it has run; release 1.3 is not made. A shard port takes
   an add transfer in the first reset cycle (design review, row Q3), which the top never offers.
