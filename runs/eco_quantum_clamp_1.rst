@@ -498,4 +498,6 @@ the clamp, where that record gives the old reason. The top's missed branch is th
 leaving that class's quantum unknown, and that window is an assumption. The first bench runs
 failed to build the top's bench, because the ECO's design file kept the bench's include folder in
 the checkout; the ECO stage now points it at the patched copy, and the lock, design and bench
-checks then passed at both levels.
+checks then passed at both levels. The coverage, mutant and release 1.2 rows above come from runs
+whose design file had that include folder corrected by hand, before the stage's fix; only lock,
+design and bench were run again after it.
