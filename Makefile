@@ -117,7 +117,7 @@ ci-bench:
 CI_BASE_CHECKS ?= lock,design,bench
 
 # Every check of a landing, step by step, going on after a failure so that each result is printed
-CI_STEPS := model-test check-kit ci-place ci-floorplan early equiv-placed bench
+CI_STEPS := model-test check-kit ci-place ci-floorplan early equiv-placed ci-bench
 
 .PHONY: ci
 ci:

@@ -110,7 +110,11 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest. It
 step: the reference model's unit tests, the kit check (an instance of `fakeram_256x128` must fail
 the build), synthesis of both levels and placement of the shard, the floorplan and scan check of
 the placed shard, the early sign-off of both levels, the equivalence of the placed shard with its
-RTL, and both testbenches with mutants and coverage under the sign-off command.
+RTL, and the testbenches under the sign-off command (`make ci-bench`). CI checks the design that
+release 1.3 ships: the ECO configurations of `quantum_clamp` get the lock, design, bench, coverage
+and mutant checks at both levels, on the patched copy that `make eco-rtl` writes. Release 1.2's base
+keeps its lock, design and bench checks; its coverage and mutants are left out of CI so that both
+fit its time, and run in `make signoff-base`.
 
 | Command | What it does |
 |---|---|
