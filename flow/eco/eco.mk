@@ -49,7 +49,7 @@ eco_lefs_sch_shard = $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(KIT_
     $(KIT_DIR)/lef/fakeregfile_128x64.lef
 eco_lefs_auriga_sch = $(eco_lefs_sch_shard) $(BUILD_DIR)/layout/sch_shard/sch_shard.lef
 
-.PHONY: eco eco-check eco-check-base eco-rtl eco-synth eco-patch eco-layout eco-top eco-signoff eco-bench
+.PHONY: eco eco-check eco-check-base eco-rtl eco-synth eco-patch eco-layout eco-top eco-signoff eco-bench eco-ends
 
 # Apply, synthesize and lay out an ECO on its level's routed layout, then the top around a changed
 # shard
@@ -59,6 +59,7 @@ eco: eco-check-base
 	$(MAKE) --no-print-directory eco-patch
 	$(MAKE) --no-print-directory eco-layout
 	$(if $(ECO_TOP),$(MAKE) --no-print-directory eco-top)
+	$(if $(wildcard eco/$(ECO)/ends),$(MAKE) --no-print-directory eco-ends)
 
 eco-check:
 	@test -n "$(ECO)" || { echo "eco: give ECO=NAME, a folder of eco/"; exit 1; }
@@ -150,6 +151,11 @@ eco-top: eco-check-base
 	    ECO_START_DEF=$(ECO_BASE_LAYOUT)/auriga_sch/final/auriga_sch.def ECO_START_ODB=$(ECO_LAYOUT)/auriga_sch/start.odb \
 	    $(LAYOUT_VIEWER) -no_init -no_splash -exit $(LAYOUT_ROOT)/flow/eco/eco_start.tcl
 	@echo "eco: $(ECO) wrote $(ECO_LAYOUT)/auriga_sch/final around the changed shard"
+
+# Compare the final stage's slack at the ends that the ECO changes (eco/NAME/ends) with the base's
+eco-ends: eco-check-base
+	python3 scripts/eco_ends.py --base $(ECO_BASE_LAYOUT)/$(ECO_LEVEL)/timing \
+	    --eco $(ECO_LAYOUT)/$(ECO_LEVEL)/timing --ends eco/$(ECO)/ends
 
 # Sign off an ECO's layout with its own configurations, the changed level first
 eco-signoff: eco-check-base
