@@ -498,6 +498,9 @@ spare cells and metal alone. No cell is added, moved or resized. Release 1.3 is 
        signs the top off again around the changed shard.
    * - ``after``
      - The earlier ECOs that this one follows, one a line, oldest first
+   * - ``ends``
+     - Regular expressions of the timing ends that the ECO changes, one a line, for ``make
+       eco-ends`` (optional)
 
 A gate-level patch names the base's nets by the pins they meet and the new gates by their
 function. Its lines are:
@@ -547,7 +550,8 @@ start is release 1.3's DEF, for instance
 Running an ECO
 ~~~~~~~~~~~~~~
 
-``make eco ECO=NAME`` runs five steps, each also a target of its own:
+``make eco ECO=NAME`` runs five steps, and a sixth where the ECO lists its changed timing ends, each
+also a target of its own:
 
 #. ``eco-rtl`` copies ``rtl/`` and ``tb/`` to ``build/eco/NAME/``, applies the patches there and
    writes the design files of every configured level beside them, pointing at the copies.
@@ -567,6 +571,11 @@ Running an ECO
 #. ``eco-top`` takes the top's routed base through its final stage again with the changed shard's
    views, so that its GDS holds the new shard and its timing sees the new shard's views. The top's
    own DEF comes out equal to the base's.
+#. ``eco-ends``, where ``eco/NAME/ends`` holds regular expressions of the timing ends that the ECO
+   changes, one a line, prints the final stage's worst setup at SS and hold at FF over those ends
+   in the ECO's layout and in the base's (``scripts/eco_ends.py``), and the largest loss of slack
+   at any other end. An end's worst slack bounds that of every path through the new nets that
+   reaches it.
 
 The layout step maps each new gate, from the leaves on, onto the nearest free spare of its function
 that lies within 16 um of the mean of the pins it meets (``ECO_REACH``). Where none is free, a spare
