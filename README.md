@@ -27,14 +27,14 @@ What stays open, at both grades unless named:
 
 - Release 1.3 (a quantum write below 16,383 sets the quantum to 16,383, interface specification,
   section Quantum writes) is in progress as the metal-only ECO `quantum_clamp` on release 1.2. Its
-  RTL patch, gate patches (17 gates on spares at each grade) and sign-off configurations are in
-  `eco/quantum_clamp/`; on both grades every physical sign-off check of both ECO configurations
-  passed with `--only` ([eco_quantum_clamp_1](runs/eco_quantum_clamp_1.rst)). The testbench
-  patch passes on the patched RTL and fails on release 1.2's at both levels, with coverage and
-  mutants at release 1.2's figures, at 893 MHz. Open: CI still runs the base's bench alone; no whole
-  sign-off of the ECO configurations, own checks on the ECO's design (their bad-input cases in
-  `tests/cases/` included) or hand-off of it has run; release 1.3 is not made. A shard port takes
-  an add transfer in the first reset cycle (design review, row Q3), which the top never offers.
+  RTL patch, gate patches (17 gates on spares at each grade), testbench patch and sign-off
+  configurations are in `eco/quantum_clamp/` ([eco_quantum_clamp_1](runs/eco_quantum_clamp_1.rst)).
+  The whole sign-off of both ECO configurations gave SIGNOFF PASS at both levels of both grades in
+  the development checkout at commit dcbfd22, and renewed their rows of `runs/signoff.csv`; CI
+  runs the ECO's lock, design, bench, coverage and mutant checks (`make ci-bench`). Open: the
+  record of those runs, of the own checks and of the hand-off on the ECO's design is not yet
+  written; release 1.3 is not made. A shard port takes an add transfer in the first reset cycle
+  (design review, row Q3), which the top never offers.
 - The ECO stage was tried on scratch checkouts. On release 1.2's base both trial changes pass all
   seven of its sign-off checks, the top's with +41.0 ps of setup at SS
   ([eco_trial_3](runs/eco_trial_3.rst)). The same top change missed setup by 72.8 ps with the
