@@ -676,15 +676,20 @@ that a weak spare drives farther than 12 um.
    * - Mapping's estimate of the latest arrival after the clock
      - 672.3 ps
      - 696.2 ps
-   * - Worst setup at SS through the new nets
-     - +252.8 ps
-     - not yet measured
-   * - Shard setup and hold, SS and FF
-     - +37.2 ps, +7.0 ps at FF
-     - +30.9 ps, +9.2 ps at FF
+   * - Worst setup at SS at the changed ends (quantum D pins, clock-gate enables)
+     - +181.6 ps, +133.7 ps
+     - +146.5 ps, +99.6 ps
+   * - Worst hold at FF at the changed ends
+     - +50.2 ps, +86.7 ps
+     - +39.5 ps, +78.6 ps
+   * - Shard setup at SS and hold at FF
+     - +37.3 ps, +7.7 ps
+     - +32.5 ps, +8.2 ps
 
-The figures come from ``eco.rpt`` and the final stage of the layouts of
-:doc:`../runs/eco_quantum_clamp_1`. Every cell of the base stays where it was, the shard's M1 to M5
+The figures come from ``eco.rpt``, the final stage (``make eco-ends``) and sign-off of the layouts
+of :doc:`../runs/signoff_6`, whose spares and nets equal those of
+:doc:`../runs/eco_quantum_clamp_1`. At 893 MHz the worst setup path through the new nets, timed
+once in sign-off's session, had +252.8 ps (:doc:`../runs/eco_quantum_clamp_1`). Every cell of the base stays where it was, the shard's M1 to M5
 base layers keep their cells, and the top's DEF is the base's byte for byte.
 
 Sizes

@@ -418,7 +418,8 @@ At 893 MHz the worst setup path through the new nets has +252.8 ps at SS (from `
 through the spares to ``quantum[7]``), and the worst hold +80 ps at FF. At the 180 changed ends (168
 quantum flop D pins and 12 clock-gate enables) the slacks equal the base's within a few ps: the worst
 D pin has +181.6 ps setup at SS against +180.5 ps in the base, and +50.2 ps hold at FF against
-+49.4 ps. The same session was not run at 950 MHz.
++49.4 ps. The same session was not run at 950 MHz; the final stage's slack at the changed ends of
+both grades, against the base's, is in :doc:`signoff_6`, section Timing at the changed ends.
 
 Verdicts
 --------
@@ -427,7 +428,8 @@ Sign-off ran on both ECO configurations at both grades with ``--only`` and every
 (size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power,
 ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt,
 goals), each in a folder of its own. The bench, coverage and mutants were not run, because the
-testbench patch was not finished.
+testbench patch was not finished. The whole sign-off of both configurations at both grades, with
+every check, is in :doc:`signoff_6`.
 
 .. list-table::
    :header-rows: 1

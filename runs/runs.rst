@@ -252,6 +252,46 @@ paths into the memories are estimates.
      - 0
      - 6,399
      - 81.39%
+   * - `signoff_6 <signoff_6.rst>`_, 893 MHz
+     - sch_shard
+     - ECO quantum_clamp, GDS, sign-off
+     - +37.3
+     - 0
+     - +7.7
+     - n/a
+     - 0
+     - 1,987
+     - 52.70%
+   * - `signoff_6 <signoff_6.rst>`_, 893 MHz
+     - auriga_sch
+     - ECO quantum_clamp, GDS, sign-off
+     - +89.2
+     - 0
+     - +7.6
+     - n/a
+     - 0
+     - 6,048
+     - 80.85%
+   * - `signoff_6 <signoff_6.rst>`_, 950 MHz
+     - sch_shard
+     - ECO quantum_clamp, GDS, sign-off
+     - +32.5
+     - 0
+     - +8.2
+     - n/a
+     - 0
+     - 1,982
+     - 52.66%
+   * - `signoff_6 <signoff_6.rst>`_, 950 MHz
+     - auriga_sch
+     - ECO quantum_clamp, GDS, sign-off
+     - +9.4
+     - 0
+     - +9.6
+     - n/a
+     - 0
+     - 6,399
+     - 81.39%
 
 The routed rows are the published layouts with sign-off's figures: the shard passes sign-off,
 and the top fails it on setup from the core ports, two memory clock edges and a 2.5% drop (its
@@ -313,3 +353,10 @@ The top's trial repeated on release 1.2's base, where the nearest-spare mapping 
 72.8 ps and sign-off's ``slack`` failed, is in `eco_trial_2 <eco_trial_2.rst>`_; both trials again
 on that base, after the stage's mapping came to be judged by estimated timing, with all seven ECO
 checks passing at both levels, in `eco_trial_3 <eco_trial_3.rst>`_.
+
+Release 1.3's ECO, ``eco/quantum_clamp`` on release 1.2's base, laid out and signed off with
+``--only`` at both grades, with its patch, spares and nets, is in
+`eco_quantum_clamp_1 <eco_quantum_clamp_1.rst>`_; the whole sign-off of its configurations at both
+levels of both grades, which renewed their rows of the run record, with the own checks on its
+design, their bad-input cases, the slack at the changed ends and the hand-off, in
+`signoff_6 <signoff_6.rst>`_.

@@ -29,12 +29,14 @@ What stays open, at both grades unless named:
   section Quantum writes) is in progress as the metal-only ECO `quantum_clamp` on release 1.2. Its
   RTL patch, gate patches (17 gates on spares at each grade), testbench patch and sign-off
   configurations are in `eco/quantum_clamp/` ([eco_quantum_clamp_1](runs/eco_quantum_clamp_1.rst)).
-  The whole sign-off of both ECO configurations gave SIGNOFF PASS at both levels of both grades in
-  the development checkout at commit dcbfd22, and renewed their rows of `runs/signoff.csv`; CI
-  runs the ECO's lock, design, bench, coverage and mutant checks (`make ci-bench`). Open: the
-  record of those runs, of the own checks and of the hand-off on the ECO's design is not yet
-  written; release 1.3 is not made. A shard port takes an add transfer in the first reset cycle
-  (design review, row Q3), which the top never offers.
+  In the development checkout (commits 921c022 to 57cbf53) the whole sign-off of both ECO
+  configurations gave SIGNOFF PASS at both levels of both grades and renewed their rows of
+  `runs/signoff.csv`; every own check passed on the ECO's design, and the hand-off of the ECO's
+  design passed its check at both grades ([signoff_6](runs/signoff_6.rst)). CI runs the ECO's lock,
+  design, bench, coverage and mutant checks (`make ci-bench`). Open: release 1.3 is not made: no
+  fresh clone has yet run `make signoff`, the hand-off and the release runs of the ECO
+  configurations to their end. A shard port takes an add transfer in the first reset cycle (design
+  review, row Q3), which the top never offers.
 - The ECO stage was tried on scratch checkouts. On release 1.2's base both trial changes pass all
   seven of its sign-off checks, the top's with +41.0 ps of setup at SS
   ([eco_trial_3](runs/eco_trial_3.rst)). The same top change missed setup by 72.8 ps with the
@@ -88,7 +90,8 @@ What stays open, at both grades unless named:
 | Coverage, mutants | lines and branches at least 90% | shard 100% and 100%, mutants 27 of 30 and 19 of 20 (3 survivors proved equivalent); top 100% and 99.68%, mutants 30 of 30 and 20 of 20 | the same | sign-off `coverage`, `mutants`; [mutants_1](runs/mutants_1.rst) |
 | Power at the workload | reported | top 342.5 mW, shard 71.68 mW | top 358.6 mW, shard 74.83 mW | sign-off `power` |
 | `fakeram_256x128` instances | none | none; an instance fails the build | the same | `make check-kit` |
-| Sign-off | SIGNOFF PASS at both levels | shard PASS, top PASS ([signoff_5](runs/signoff_5.rst)); releases 1.0, 1.1 and 1.2 ([release_1_2](runs/release_1_2.rst)) | shard PASS, top PASS (`signoff_5`); releases 1.1 and 1.2 | `make signoff` |
+| Release 1.3 ECO (`quantum_clamp`) | metal only on release 1.2's base: no cell added, moved or resized, base layers, pins, outline and clock tree unchanged, spares of the shard's logic groups alone | 24 spares used (17 gates, 7 buffers), 62 nets routed again, 418 of 442 shard spares and every top spare left; shard setup +37.3 ps, hold +7.7 ps; top unchanged; changed ends keep their base slack within 1.1 ps ([signoff_6](runs/signoff_6.rst)) | 21 spares (17 and 4), 53 nets, 408 of 429 left; shard setup +32.5 ps, hold +8.2 ps; top unchanged | sign-off `frozen`, `goals`, `equiv`, `rtl` on the ECO configurations; own targets and scan checks |
+| Sign-off | SIGNOFF PASS at both levels | shard PASS, top PASS ([signoff_5](runs/signoff_5.rst)); releases 1.0, 1.1 and 1.2 ([release_1_2](runs/release_1_2.rst)); ECO configurations PASS at both levels ([signoff_6](runs/signoff_6.rst)) | shard PASS, top PASS (`signoff_5`); releases 1.1 and 1.2; ECO configurations PASS at both levels (`signoff_6`) | `make signoff` |
 | Hand-off constraints | worst slack of every mode and corner within 1 ps of sign-off | 12 of 12 sessions within 0.001 ps in release 1.2's clean clone; fails on a copy with one port budget taken out | the same | [release_1_2](runs/release_1_2.rst) |
 
 ## Documents
