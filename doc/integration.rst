@@ -545,7 +545,11 @@ write its gate-level patch against release 1.3's netlist of the level,
 ``make eco`` then applies release 1.3's patches ahead of its own, starts from the flow variant
 ``eco_quantum_clamp``, and reads the earlier ECO's spares as used. Its configuration's ``[frozen]``
 start is release 1.3's DEF, for instance
-``start = "build/eco/quantum_clamp/${build}/layout/sch_shard/final/sch_shard.def"``.
+``start = "build/eco/quantum_clamp/${build}/layout/sch_shard/final/sch_shard.def"``. Since the
+stage starts from the flow variant ``eco_quantum_clamp``, you run ``make eco ECO=quantum_clamp`` (or
+``make signoff``) in the same ``build/`` first. A trial ECO chained this way at 893 MHz took 15
+spares, none of the quantum clamp's, and passed the seven ECO checks against release 1.3's DEF
+(:doc:`../runs/eco_chain_trial_1`); its top and the 950 MHz grade were not tried.
 
 Running an ECO
 ~~~~~~~~~~~~~~

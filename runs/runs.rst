@@ -360,3 +360,6 @@ Release 1.3's ECO, ``eco/quantum_clamp`` on release 1.2's base, laid out and sig
 levels of both grades, which renewed their rows of the run record, with the own checks on its
 design, their bad-input cases, the slack at the changed ends and the hand-off, in
 `signoff_6 <signoff_6.rst>`_.
+
+A second ECO chained on release 1.3's shard with ``after``, which took none of the quantum clamp's
+spares and passed the seven ECO checks, is in `eco_chain_trial_1 <eco_chain_trial_1.rst>`_.
