@@ -33,7 +33,10 @@ What stays open, at both grades unless named:
   configurations gave SIGNOFF PASS at both levels of both grades and renewed their rows of
   `runs/signoff.csv`; every own check passed on the ECO's design, and the hand-off of the ECO's
   design passed its check at both grades ([signoff_6](runs/signoff_6.rst)). CI runs the ECO's lock,
-  design, bench, coverage and mutant checks (`make ci-bench`). Open: release 1.3 is not made: no
+  design, bench, coverage and mutant checks (`make ci-bench`). A second ECO chained on release
+  1.3's shard (`after`) was tried at 893 MHz and passed the seven ECO checks
+  ([eco_chain_trial_1](runs/eco_chain_trial_1.rst)); its top and the 950 MHz grade were not tried.
+  Open: release 1.3 is not made: no
   fresh clone has yet run `make signoff`, the hand-off and the release runs of the ECO
   configurations to their end. A shard port takes an add transfer in the first reset cycle (design
   review, row Q3), which the top never offers.
