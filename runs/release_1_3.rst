@@ -1,0 +1,61 @@
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with the metal-only ECO ``eco/quantum_clamp`` (a quantum write below
+16,383 sets the quantum to 16,383). It is not yet made: no fresh clone has yet run every command of
+the release, at both grades, with sign-off's ``lock`` check applicable. This record holds the
+attempts so far.
+
+Attempt 1: 893 MHz, without the lock
+------------------------------------
+
+One fresh clone of commit 57cbf53, with ``build/`` an empty folder, ran the commands below on the
+machine's 15 cores on 2026-12-22 and 23, with no variable or flag beyond those shown. It lay in a
+folder beside which the customer's lock was missing, so sign-off's ``lock`` check was not applicable
+in ``make signoff``, having nothing to compare with; the lock was
+made reachable before the release runs. The attempt therefore does not count as the release, and
+its 950 MHz half was not started. A trial ECO and its checks (:doc:`eco_chain_trial_1`) shared the
+machine from 23:35 to 23:53 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Start (UTC)
+     - Time
+     - Result
+   * - ``make signoff``
+     - 23:16
+     - 89.3 min: layouts to 23:36, ECO to 23:45, ECO sign-off to 00:38, own checks to 00:46
+     - SIGNOFF PASS for ``sch_shard-quantum_clamp`` (29 passed) and ``auriga_sch-quantum_clamp``
+       (30 passed), the ``record`` check included (16 of 16 and 17 of 17 figures as recorded),
+       ``lock`` not applicable; every own check passes (scan shift, reset simulation, flat timing,
+       flat drop at 1.649% and 1.759%, targets 13 of 13). The base's final DEFs equal release
+       1.2's (``8c8cb4da...`` and ``bf9d9b55...``).
+   * - ``make handoff``
+     - 00:46
+     - 9.7 min
+     - every view of both levels built from the ECO's folder; the hand-off constraints check passes 12 of 12 and fails on the bad input, as it must
+   * - ``signoff run eco/quantum_clamp/sch_shard.toml -D root=build/eco/quantum_clamp/ -D
+       label=sch_shard-quantum_clamp --release -j 8 --out build/release/sch_shard-quantum_clamp``
+     - 00:55
+     - 14.5 min
+     - SIGNOFF PASS, 30 passed, the ``lock`` check (3 of 3) and the ``record`` check (16 of 16) included
+   * - ``signoff run eco/quantum_clamp/auriga_sch.toml -D root=build/eco/quantum_clamp/ -D
+       label=auriga_sch-quantum_clamp -D shard_root=build/eco/quantum_clamp/ -D
+       shard_label=sch_shard-quantum_clamp --release -j 8 --out
+       build/release/auriga_sch-quantum_clamp``
+     - 01:10
+     - running
+     - not finished when this record was first written (its ``lock`` check passed, 3 of 3)
+
+
+
+What remains for the release
+----------------------------
+
+- A fresh clone of the release commit in a folder beside which the lock lies, so that sign-off's
+  ``lock`` check compares ``rtl/`` and ``tb/`` with it in every run.
+- In that clone: ``make signoff`` and ``make signoff GRADE=950``, ``make handoff`` and ``make handoff
+  GRADE=950`` with their checks, and ``signoff run ... --release`` on both ECO configurations at
+  each grade, each with its own ``--out``.

@@ -36,10 +36,11 @@ What stays open, at both grades unless named:
   design, bench, coverage and mutant checks (`make ci-bench`). A second ECO chained on release
   1.3's shard (`after`) was tried at 893 MHz and passed the seven ECO checks
   ([eco_chain_trial_1](runs/eco_chain_trial_1.rst)); its top and the 950 MHz grade were not tried.
-  Open: release 1.3 is not made: no
-  fresh clone has yet run `make signoff`, the hand-off and the release runs of the ECO
-  configurations to their end. A shard port takes an add transfer in the first reset cycle (design
-  review, row Q3), which the top never offers.
+  Open: release 1.3 is not made. A first fresh clone of 57cbf53 passed `make signoff`, the hand-off
+  and both release runs at 893 MHz, but lay where sign-off's `lock` check had no lock to compare
+  with in `make signoff`, so it does not count ([release_1_3](runs/release_1_3.rst)); the 950 MHz
+  half was not started. A shard port takes an add transfer in the first reset cycle (design review,
+  row Q3), which the top never offers.
 - The ECO stage was tried on scratch checkouts. On release 1.2's base both trial changes pass all
   seven of its sign-off checks, the top's with +41.0 ps of setup at SS
   ([eco_trial_3](runs/eco_trial_3.rst)). The same top change missed setup by 72.8 ps with the
