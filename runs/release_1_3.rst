@@ -46,10 +46,12 @@ machine from 23:35 to 23:53 UTC.
        shard_label=sch_shard-quantum_clamp --release -j 8 --out
        build/release/auriga_sch-quantum_clamp``
      - 01:10
-     - running
-     - not finished when this record was first written (its ``lock`` check passed, 3 of 3)
+     - 40.8 min
+     - SIGNOFF PASS, 31 passed, the ``lock`` (3 of 3), ``levels`` (the ECO shard's PASS) and ``record`` (17 of 17) checks included
 
-
+Each command ended with exit code 0, and ``git status --short`` in the clone was empty at the end.
+No two whole sign-off runs overlapped. The top's release run reads, through ``levels``, the shard's
+report of ``make signoff``, whose ``lock`` check was not applicable.
 
 What remains for the release
 ----------------------------

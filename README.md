@@ -37,7 +37,7 @@ What stays open, at both grades unless named:
   1.3's shard (`after`) was tried at 893 MHz and passed the seven ECO checks
   ([eco_chain_trial_1](runs/eco_chain_trial_1.rst)); its top and the 950 MHz grade were not tried.
   Open: release 1.3 is not made. A first fresh clone of 57cbf53 passed `make signoff`, the hand-off
-  and both release runs at 893 MHz, but lay where sign-off's `lock` check had no lock to compare
+  and both release runs at 893 MHz (SIGNOFF PASS at both levels, the release runs' `lock` included), but lay where sign-off's `lock` check had no lock to compare
   with in `make signoff`, so it does not count ([release_1_3](runs/release_1_3.rst)); the 950 MHz
   half was not started. A shard port takes an add transfer in the first reset cycle (design review,
   row Q3), which the top never offers.
