@@ -60,7 +60,7 @@
    "+test=random +seed=2",
    "+test=reset",
    "+test=reset +seed=2",
-   "+test=config,class_sets",
+   "+test=config,class_sets,quantum_clamp",
    "+test=misbehave,hold,hold_order",
    "+test=one_core,skew",
    "+test=rel_req,store",

@@ -54,7 +54,7 @@
    "+test=random +seed=2",
    "+test=random +seed=3",
    "+test=reset +seed=4",
-   "+test=config",
+   "+test=config,quantum_clamp",
    "+test=hold",
    "+test=full +seed=5",
    "+test=cases +cases=r1_hold,r2_refill_pick,r3_lost_write,r3_same_frame,r4_push_pop,r4_tail_link",

@@ -221,6 +221,7 @@ module auriga_sch_tb;
   // Deficit round robin model, per shard
   localparam int DRR_MARGIN = 4;
   localparam int DRR_SETTLE = 16;
+  localparam int QUANTUM_ORDER_CYCLES = 400;
   bit          drr_on [4];
   int          drr_checked [4];
   int          drr_refills [4];
@@ -228,6 +229,9 @@ module auriga_sch_tb;
   int          drr_pointer [4];
   longint      drr_service [4][16];
   int          drr_quantum [16];
+  bit          drr_quantum_known [16];
+  int          quantum_write_cycle [2][16];
+  int          quantum_taken_cycle [2];
   int          drr_flow_class [FLOWS];
   int          drr_flows [4][16][$];
   int          flow_release_cycle [FLOWS];
@@ -347,7 +351,14 @@ module auriga_sch_tb;
         drr_flows[s][c].delete();
       end
     end
-    for (int c = 0; c < 16; c++) drr_quantum[c] = QUANTUM_RESET;
+    for (int c = 0; c < 16; c++) begin
+      drr_quantum[c] = QUANTUM_RESET;
+      drr_quantum_known[c] = 1;
+      quantum_write_cycle[0][c] = -100000;
+      quantum_write_cycle[1][c] = -100000;
+    end
+    quantum_taken_cycle[0] = -1;
+    quantum_taken_cycle[1] = -1;
     for (int f = 0; f < FLOWS; f++) begin
       drr_flow_class[f] = -1;
       flow_release_cycle[f] = -1000;
@@ -514,7 +525,19 @@ module auriga_sch_tb;
         end
       end
       OP_QUANTUM: begin
-        if (int'(word[3:0]) < NUM_CLASSES && int'(word[20:4]) >= 16383) drr_quantum[word[3:0]] = int'(word[20:4]);
+        quantum_taken_cycle[link] = cycle;
+        cls = int'(word[3:0]);
+        if (cls < NUM_CLASSES) begin
+          int quantum;
+          quantum = (int'(word[20:4]) < int'(QUANTUM_MIN)) ? int'(QUANTUM_MIN) : int'(word[20:4]);
+
+          // Writes to one class from both links this close together can reach a shard in either
+          // order, so the class's quantum is unknown until a later write settles it
+          drr_quantum_known[cls] = cycle - quantum_write_cycle[1 - link][cls] > QUANTUM_ORDER_CYCLES
+                                   || (drr_quantum_known[cls] && quantum == drr_quantum[cls]);
+          drr_quantum[cls] = quantum;
+          quantum_write_cycle[link][cls] = cycle;
+        end
       end
       OP_CLASS_SET: begin
         set = word[17:6] & ALL_CLASSES;
@@ -603,6 +626,14 @@ module auriga_sch_tb;
       if (eligible[c] && drr_deficit[shard][c] > 0) expected = c;
     end
     refill = expected < 0;
+    for (int c = 0; c < NUM_CLASSES && refill; c++) begin
+      if (eligible[c] && !drr_quantum_known[c]) begin
+        $display("drr: shard %0d class %0d quantum unknown after writes from both links, model stopped after %0d grants",
+                 shard, c, drr_checked[shard]);
+        drr_on[shard] = 0;
+        return;
+      end
+    end
     if (refill) begin
       for (int c = 0; c < NUM_CLASSES; c++) begin
         if (eligible[c]) drr_deficit[shard][c] += drr_quantum[c];
@@ -1213,6 +1244,7 @@ module auriga_sch_tb;
       "hold":         test_hold();
       "link_order":   test_link_order();
       "hold_order":   test_hold_order();
+      "quantum_clamp": test_quantum_clamp();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -232,10 +232,15 @@
     drain(10000);
   endtask
 
-  // Measure grants per class in each shard with both classes backlogged
-  task automatic measure_quanta(int class0_events, int class1_events, int count, real low, real high, string what);
+  real shard_ratio [4];
+
+  // Measure grants per class in each shard with both classes backlogged, from the grant after
+  // the first 'warm' grants of each shard
+  task automatic measure_quanta(int class0_events, int class1_events, int warm, int count, real low, real high,
+                                string what);
     int base [4][2];
     int taken [4][2];
+    bit warmed [4];
     bit done [4];
     int start;
     real ratio;
@@ -252,6 +257,7 @@
     for (int s = 0; s < 4; s++) begin
       base[s][0] = grants_shard_class[s][0];
       base[s][1] = grants_shard_class[s][1];
+      warmed[s] = warm == 0;
       done[s] = 0;
     end
     hold_min = 0;
@@ -261,7 +267,12 @@
     while (!(done[0] && done[1] && done[2] && done[3])) begin
       @(cycle_done);
       for (int s = 0; s < 4; s++) begin
-        if (!done[s] && grants_shard_class[s][0] + grants_shard_class[s][1] - base[s][0] - base[s][1] >= count) begin
+        if (!warmed[s] && grants_shard_class[s][0] + grants_shard_class[s][1] - base[s][0] - base[s][1] >= warm) begin
+          base[s][0] = grants_shard_class[s][0];
+          base[s][1] = grants_shard_class[s][1];
+          warmed[s] = 1;
+        end else if (warmed[s] && !done[s]
+                     && grants_shard_class[s][0] + grants_shard_class[s][1] - base[s][0] - base[s][1] >= count) begin
           taken[s][0] = grants_shard_class[s][0] - base[s][0];
           taken[s][1] = grants_shard_class[s][1] - base[s][1];
           done[s] = 1;
@@ -271,6 +282,7 @@
     end
     for (int s = 0; s < 4; s++) begin
       ratio = real'(taken[s][0]) / real'(taken[s][1] > 0 ? taken[s][1] : 1);
+      shard_ratio[s] = ratio;
       $display("%s: shard %0d granted %0d class 0 and %0d class 1, ratio %0.2f", what, s, taken[s][0], taken[s][1], ratio);
       if (ratio < low || ratio > high) fail($sformatf("%s: shard %0d class ratio %0.2f outside %0.1f to %0.1f", what, s, ratio, low, high));
     end
@@ -401,13 +413,14 @@
     settle_cores();
     send_quantum(0, 0, 131068);
     send_quantum(0, 1, 16383);
-    measure_quanta(240, 48, 200, 5.0, 13.0, "quantum 131068 to 16383");
+    measure_quanta(240, 48, 0, 200, 5.0, 13.0, "quantum 131068 to 16383");
+
+    // Both writes to class 0 are raised to 16,383, so their order between the links does not
+    // matter. Class 0 first spends the deficit that it carries from its quantum of 131,068.
     send_quantum(0, 0, 1000);
     send_quantum(1, 0, 16382);
     send_quantum(0, 15, 16384);
-    measure_quanta(240, 48, 200, 5.0, 13.0, "ignored quantum writes");
-    send_quantum(0, 0, 16383);
-    measure_quanta(120, 120, 100, 0.6, 1.7, "equal quanta");
+    measure_quanta(160, 120, 48, 100, 0.6, 1.7, "raised and ignored quantum writes");
     drain(10000);
   endtask
 
@@ -1370,4 +1383,190 @@
       start_run();
       hold_order_round(shard, 0, 1, 2, 1);
     end
+  endtask
+
+  // Follow every grant of the cores of link 0 with the deficit round robin model, from a reset.
+  // Every event costs 16,383, so a class refilled with 16,384 keeps a deficit of 1 and is picked
+  // again, where 16,383 leaves it at 0.
+  task automatic probe_quanta(int classes[$], string what);
+    int flows [$];
+    int start;
+    bit running;
+
+    // Eight flows of each class at every shard, and twenty of a class picked several times a
+    // round, so that four of them stay ready while the others are bound or just released
+    for (int s = 0; s < 4; s++) begin
+      foreach (classes[i]) begin
+        int count;
+        count = (drr_quantum[classes[i]] > 2 * 16383) ? 20 : 8;
+        pick_flows(s, count, flows);
+        for (int k = flows.size() - count; k < flows.size(); k++) begin
+          drr_flow_class[flows[k]] = classes[i];
+          drr_flows[s][classes[i]].push_back(flows[k]);
+          send_flow_class(k % 2, flows[k], classes[i]);
+        end
+      end
+    end
+    wait_sent(2000, what);
+    wait_cycles(50);
+
+    // Load the flows within the link store
+    for (int s = 0; s < 4; s++) begin
+      foreach (classes[i]) begin
+        int per_flow;
+        per_flow = (drr_quantum[classes[i]] > 2 * 16383) ? 4 : 2 + (drr_quantum[classes[i]] + 16382) / 16383;
+        foreach (drr_flows[s][classes[i]][j]) begin
+          for (int k = 0; k < per_flow; k++) send_event((j + k) % 2, drr_flows[s][classes[i]][j], 16383);
+        end
+      end
+    end
+    wait_sent(4000, what);
+    wait_cycles(200);
+    for (int s = 0; s < 4; s++) drr_on[s] = 1;
+
+    // Cores of one link take every grant, so each shard's grants reach the bench in the order
+    // the shard made them
+    for (int c = 0; c < CORES; c++) core_active[c] = c < 8;
+    hold_min = 0;
+    hold_max = 2;
+    start = cycle;
+    running = 1;
+    while (running) begin
+      wait_cycles(100);
+      running = 0;
+      for (int s = 0; s < 4; s++) if (drr_on[s]) running = 1;
+      if (cycle - start > 8000) running = 0;
+    end
+    for (int s = 0; s < 4; s++) begin
+      $display("%s: shard %0d, %0d grants predicted, %0d refills", what, s, drr_checked[s], drr_refills[s]);
+      if (drr_refills[s] < 4) fail($sformatf("%s: only %0d refills of shard %0d were predicted", what, drr_refills[s], s));
+      drr_on[s] = 0;
+    end
+    drain(10000);
+  endtask
+
+  // Sixteen flows of class 0 and sixteen of class 1 at every shard, for measure_quanta
+  task automatic pair_flows();
+    int flows [$];
+    for (int s = 0; s < 4; s++) begin
+      pick_flows(s, 32, flows);
+      generate_shard_flows[s].delete();
+      for (int i = flows.size() - 32; i < flows.size(); i++) begin
+        generate_shard_flows[s].push_back(flows[i]);
+        if (i >= flows.size() - 16) begin
+          send_flow_class(0, flows[i], 1);
+          send_event(0, flows[i], 1);
+        end else begin
+          class_flow_list[0].push_back(flows[i]);
+        end
+      end
+    end
+    set_all_active(1);
+    wait_served(3000, "pair setup");
+    settle_cores();
+  endtask
+
+  // Quantum writes below 16,383, to absent classes, from both links and across a reset
+  task automatic test_quantum_clamp();
+    int table_classes [$];
+    int flows [$];
+    int kept [4];
+    max_cycles = 60000;
+
+    // The table's quanta on both links, a class at a time, some over another value. Writes to
+    // classes 12 to 15 must reach none of classes 4 to 7 either.
+    $display("quantum_clamp: quantum writes below, at and above 16383");
+    send_quantum(0, 0, 0);
+    send_quantum(1, 1, 16382);
+    send_quantum(0, 2, 16383);
+    send_quantum(1, 3, 16384);
+    send_quantum(0, 4, 131071);
+    send_quantum(1, 5, 131071);
+    send_quantum(1, 5, 0);
+    send_quantum(0, 6, 40000);
+    send_quantum(0, 6, 1);
+    send_quantum(1, NUM_CLASSES, 40000);
+    send_quantum(0, NUM_CLASSES + 1, 131071);
+    send_quantum(1, NUM_CLASSES + 2, 65536);
+    send_quantum(0, NUM_CLASSES + 3, 0);
+    wait_sent(500, "quantum writes");
+    wait_cycles(50);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (!drr_quantum_known[c]) fail($sformatf("bench: quantum of class %0d unknown", c));
+      table_classes.push_back(c);
+    end
+    probe_quanta(table_classes, "quantum table");
+
+    // Both links write class 0 in one cycle, after link 1 alone has sent an event to shard 1.
+    // Each shard takes the two words by its own round robin and keeps one of the two quanta.
+    $display("quantum_clamp: quantum writes to class 0 from both links in one cycle");
+    start_run();
+    pair_flows();
+    send_quantum(0, 1, 16383);
+    wait_sent(500, "both links");
+    wait_cycles(50);
+    pick_flows(1, 1, flows);
+    send_event(1, flows[0], 100);
+    wait_sent(500, "both links");
+    wait_cycles(50);
+    send_quantum(0, 0, 0);
+    send_quantum(1, 0, 65532);
+    wait_sent(500, "both links");
+    if (quantum_taken_cycle[0] != quantum_taken_cycle[1]) begin
+      fail($sformatf("bench: quantum writes taken in cycles %0d and %0d", quantum_taken_cycle[0], quantum_taken_cycle[1]));
+    end
+    if (drr_quantum_known[0]) fail("bench: model kept class 0's quantum after writes from both links");
+    set_all_active(1);
+    wait_served(2000, "both links");
+    measure_quanta(200, 120, 0, 200, 0.6, 6.0, "writes from both links");
+    for (int s = 0; s < 4; s++) begin
+      if (shard_ratio[s] <= 1.7) begin
+        kept[s] = 16383;
+      end else if (shard_ratio[s] >= 2.5) begin
+        kept[s] = 65532;
+      end else begin
+        fail($sformatf("shard %0d class ratio %0.2f fits neither quantum 16383 nor 65532", s, shard_ratio[s]));
+      end
+    end
+    $display("quantum_clamp: shards keep quanta %0d %0d %0d %0d", kept[0], kept[1], kept[2], kept[3]);
+
+    // The same two writes on one link are applied in order at every shard
+    $display("quantum_clamp: quantum writes to class 0 on one link");
+    send_quantum(1, 0, 65532);
+    send_quantum(1, 0, 0);
+    measure_quanta(160, 120, 48, 100, 0.6, 1.7, "writes on one link");
+    drain(10000);
+
+    // Reset with a write just taken on link 0 and the next one held behind it, since a quantum
+    // write keeps its link busy while it enters the four queues. The held write and one offered
+    // on link 1 once the pin rises are taken in the first ready cycle and raised. The write
+    // taken before the reset is lost with the rest of the quanta.
+    $display("quantum_clamp: quantum writes across a reset");
+    start_run();
+    send_quantum(0, 1, 50000);
+    send_quantum(0, 2, 100);
+    while (!nic_taken[0]) @(cycle_done);
+    if (nic_valid[0] !== 1'b1 || nic_ready[0] !== 1'b0) fail("bench: second quantum write not held behind the first");
+    #(period_ns * 0.3);
+    sched_rst_n = 0;
+    judge = 0;
+    clear_model();
+    repeat (8) @(cycle_done);
+    if (!reset_acted) fail("bench: reset not seen");
+    repeat (4) @(cycle_done);
+    #(period_ns * 0.3);
+    sched_rst_n = 1;
+    reset_release_cycle = cycle;
+    send_quantum(1, 6, 16382);
+    wait_ready();
+    for (int l = 0; l < 2; l++) begin
+      if (port_taken_cycle[16 + l] != port_ready_cycle[16 + l]) begin
+        fail($sformatf("quantum write on link %0d taken in cycle %0d, not in its first ready cycle %0d", l,
+                       port_taken_cycle[16 + l], port_ready_cycle[16 + l]));
+      end
+    end
+    wait_sent(500, "quantum writes after the reset");
+    $display("quantum_clamp: writes taken in cycles %0d and %0d, the first ready cycles of both links",
+             quantum_taken_cycle[0], quantum_taken_cycle[1]);
+    probe_quanta('{0, 1, 2, 6}, "quanta after the reset");
   endtask

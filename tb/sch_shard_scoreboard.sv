@@ -28,8 +28,21 @@ package sch_shard_scoreboard_pkg;
     longint issue[3];
   } held_release_t;
 
+  // Quantum write waiting for the D slot that shows whether it issued
+  typedef struct {
+    int class_number;
+    int value;
+    longint accepted;
+    longint issue;
+  } quantum_write_t;
+
   function automatic bit one_class(int mask);
     return mask != 0 && (mask & (mask - 1)) == 0;
+  endfunction
+
+  // A write below the largest cost sets the quantum to that cost
+  function automatic int raised_quantum(int value);
+    return (value < int'(QUANTUM_MIN)) ? int'(QUANTUM_MIN) : value;
   endfunction
 
   function automatic int class_index(int mask);
@@ -76,7 +89,11 @@ package sch_shard_scoreboard_pkg;
     int quantum[NUM_CLASSES];
     longint deficit[NUM_CLASSES];
     int pointer;
-    longint quantum_settle;
+
+    // Quantum writes not yet seen by a D slot, and the A slot of each write that the bench placed,
+    // by the cycle it is taken at add_*
+    quantum_write_t quantum_pending[$];
+    longint quantum_slot[longint];
 
     // Statistics
     longint service[NUM_CLASSES];
@@ -128,7 +145,8 @@ package sch_shard_scoreboard_pkg;
         deficit[c] = 0;
       end
       pointer = 0;
-      quantum_settle = -1;
+      quantum_pending.delete();
+      quantum_slot.delete();
       for (int p = 0; p < 3; p++) begin
         release_issue[p] = -1;
       end
@@ -378,9 +396,16 @@ package sch_shard_scoreboard_pkg;
           end
         end
         int'(ADD_QUANTUM): begin
-          if (int'(data[3:0]) < NUM_CLASSES && data[20:4] >= QUANTUM_MIN) begin
-            quantum[data[3:0]] = int'(data[20:4]);
-            quantum_settle = now + ENTRY_LAG;
+          if (int'(data[3:0]) < NUM_CLASSES) begin
+            quantum_write_t write;
+            write.class_number = int'(data[3:0]);
+            write.value = raised_quantum(int'(data[20:4]));
+            write.accepted = now;
+            write.issue = quantum_slot.exists(now) ? quantum_slot[now] : -1;
+            quantum_pending.push_back(write);
+          end
+          if (quantum_slot.exists(now)) begin
+            quantum_slot.delete(now);
           end
         end
         default: begin
@@ -397,6 +422,53 @@ package sch_shard_scoreboard_pkg;
       request_set[core] = set;
       request_time[core] = now;
       return "";
+    endfunction
+
+    // Apply the quantum writes that issued before a D slot in [low, high], and return the classes
+    // whose write may have issued on either side of it. Writes issue in the order they are taken.
+    function int settle_quanta(longint low, longint high);
+      int unsure;
+      unsure = 0;
+      while (quantum_pending.size() > 0) begin
+        longint last;
+        bit waiting;
+
+        // Move the bound past each spell of link-store pressure, since the write waits behind
+        // adds that wait for a free entry
+        last = quantum_pending[0].issue;
+        waiting = 0;
+        if (last < 0) begin
+          last = quantum_pending[0].accepted + ENTRY_LAG;
+          for (int i = 0; i < pressure_start.size(); i++) begin
+            if (pressure_start[i] <= last && pressure_end[i] >= quantum_pending[0].accepted) begin
+              waiting |= pressure_open && i == pressure_start.size() - 1;
+              last = (pressure_end[i] + ENTRY_LAG > last) ? pressure_end[i] + ENTRY_LAG : last;
+            end
+          end
+        end
+        if (waiting || last >= low) begin
+          break;
+        end
+        quantum[quantum_pending[0].class_number] = quantum_pending[0].value;
+        void'(quantum_pending.pop_front());
+      end
+      for (int i = 0; i < quantum_pending.size(); i++) begin
+        longint first;
+        first = (quantum_pending[i].issue >= 0) ? quantum_pending[i].issue : quantum_pending[i].accepted + 1;
+        if (first <= high) begin
+          unsure |= 1 << quantum_pending[i].class_number;
+        end
+      end
+      return unsure;
+    endfunction
+
+    function bit drr_positive(int eligible);
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (eligible[c] && deficit[c] > 0) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     // Pick a class as the deficit round robin must
@@ -442,12 +514,14 @@ package sch_shard_scoreboard_pkg;
       return -1;
     endfunction
 
-    // Grant or miss taken at gnt_*
+    // Grant or miss taken at gnt_*, whose D slot ran in [decided, dequeue]
     function string on_grant(bit miss, int core, int slot, logic [DESC_BITS-1:0] desc,
-                             longint now, longint decided, int sure, int maybe, string miss_error);
+                             longint now, longint decided, longint dequeue, int sure, int maybe,
+                             string miss_error);
       int set;
       int classes;
       int picked;
+      int unsure;
       event_t head;
 
       if (!request_open[core]) begin
@@ -491,13 +565,14 @@ package sch_shard_scoreboard_pkg;
       end
 
       // Follow the deficit round robin while its inputs are known
+      unsure = settle_quanta(decided, dequeue);
       if (drr_exact) begin
         if (sure != maybe) begin
           drr_exact = 0;
           drr_lost = $sformatf("cycle %0d, eligible classes unknown (sure %h, maybe %h)", now, sure, maybe);
-        end else if (quantum_settle >= decided) begin
+        end else if ((unsure & sure) != 0 && !drr_positive(sure)) begin
           drr_exact = 0;
-          drr_lost = $sformatf("cycle %0d, quantum write in flight", now);
+          drr_lost = $sformatf("cycle %0d, refill with a quantum write in flight (classes %h)", now, unsure & sure);
         end else begin
           picked = drr_pick(sure);
           if (picked < 0 || !classes[picked]) begin
