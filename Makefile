@@ -81,8 +81,9 @@ ci-floorplan:
 equiv-placed:
 	$(MAKE) equiv-sch_shard NETLIST=$(BUILD_DIR)/layout/sch_shard/placed.v
 
-# The ECO that the release ships on the frozen base, or none (RELEASE_ECO=) for the base alone
-RELEASE_ECO ?= quantum_clamp
+# The ECO that a release ships on a frozen base (RELEASE_ECO=NAME), or none for the base alone.
+# Release 1.3 is a new layout of both levels, so it ships none.
+RELEASE_ECO ?=
 
 # Build both levels and the release's ECO, run the whole sign-off of each ECO configuration, one at
 # a time on SIGNOFF_JOBS cores, and the project's own checks on the ECO's design
@@ -103,8 +104,12 @@ signoff-base: layout
 	$(SIGNOFF) run signoff/auriga_sch.toml $(SIGNOFF_GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks ECO=
 
-# The base's testbench, and the release ECO's testbench, coverage and mutants, side by side
+# The base's testbench, coverage and mutants, or with a release ECO the base's testbench and the
+# ECO's testbench, coverage and mutants side by side
 .PHONY: ci-bench
+ifeq ($(RELEASE_ECO),)
+ci-bench: bench
+else
 ci-bench:
 	$(MAKE) --no-print-directory eco-rtl ECO=$(RELEASE_ECO)
 	status=0; \
@@ -114,6 +119,7 @@ ci-bench:
 	wait $$eco || status=1; \
 	cat $(BUILD_DIR)/ci_bench_base.log $(BUILD_DIR)/ci_bench_eco.log; \
 	exit $$status
+endif
 CI_BASE_CHECKS ?= lock,design,bench
 
 # Every check of a landing, step by step, going on after a failure so that each result is printed
