@@ -65,6 +65,7 @@ module req_xbar
   // Shard status registers
   logic [NUM_SHARDS-1:0][NUM_CLASSES-1:0] ready_classes;
   logic [NUM_SHARDS-1:0][NUM_CLASSES-1:0] parked_classes;
+  logic [NUM_CLASSES-1:0]                 ready_anywhere;
   logic [NUM_SHARDS-1:0]                  parked_busy;
   logic [NUM_SHARDS-1:0][CORE_BITS-1:0]   parked_core;
 
@@ -119,6 +120,7 @@ module req_xbar
     logic [GROUP_SIZE-1:0] waiting;
     logic [GROUP_SIZE-1:0][NUM_CLASSES-1:0] member_set;
     logic [GROUP_SIZE-1:0] meets_ready;
+    logic [GROUP_SIZE-1:0] meets_ready_anywhere;
     logic [GROUP_SIZE-1:0] meets_parked;
     logic [GROUP_BITS:0]   ready_pick;
     logic [GROUP_BITS:0]   parked_pick;
@@ -131,7 +133,10 @@ module req_xbar
         member_set[member] = class_set[GROUP_SIZE * group + member];
         meets_ready[member] = waiting[member] &&
                               (member_set[member] & ready_classes[shard]) != '0;
+        // Hold a core for a parked class only when no class of its set is ready at any shard
+        meets_ready_anywhere[member] = (member_set[member] & ready_anywhere) != '0;
         meets_parked[member] = waiting[member] && !parked_busy[shard] &&
+                               !meets_ready_anywhere[member] &&
                                (member_set[member] & parked_classes[shard]) != '0;
       end
     end
@@ -227,6 +232,7 @@ module req_xbar
       request_core <= '0;
       ready_classes <= '0;
       parked_classes <= '0;
+      ready_anywhere <= '0;
       phase <= '0;
     end else begin
       core_req_ready <= {NUM_LINKS{top_ready}};
@@ -234,6 +240,8 @@ module req_xbar
       request_core <= core_req_core;
       ready_classes <= cls_ready;
       parked_classes <= cls_parked;
+      // Take the union from the shard ports, so that it keeps step with ready_classes
+      ready_anywhere <= cls_ready[0] | cls_ready[1] | cls_ready[2] | cls_ready[3];
       phase <= phase + 1'b1;
     end
   end
