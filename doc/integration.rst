@@ -148,6 +148,10 @@ of ``grade950_attempt_1`` (timing views on wires, the shards' clocks lined up wi
 buffers taken off setup paths) and of ``spare_cells_1`` (spare cells), so for release 1.2 its
 figures are those of the table above.
 
+The throughput figures hold while every shard has events queued. Hashed traffic at the line rate of
+both ports loads every shard's add slot to its limit, so it is carried only while the stores hold a
+reserve, and a shard that falls behind stops the link.
+
 Inside the block, each shard's ports keep 616 ps for the top's wires and pin buffers at both
 grades, and the shard has the rest of the period: 503.8 ps at 893 MHz and 436.6 ps at 950 MHz.
 The top delays each shard's clock pin so that the shard's registers and the top's meet in time.
@@ -244,7 +248,9 @@ Reset
 
 ``sched_rst_n`` is active low and asynchronous at the pin. It enters only the two-flop reset
 synchronizer, every register resets synchronously from its output, and each shard gets the
-synchronized reset one cycle later. A reset clears every queue, the core entries, the class sets
+synchronized reset one cycle later. Hold ``sched_rst_n`` low for at least two rising edges of a
+running ``sched_clk``. A shorter pulse, or a reset while ``sched_clk`` is stopped, may leave the
+block as it was. A reset clears every queue, the core entries, the class sets
 and the quanta, and then each shard sweeps its flow contexts to idle in 128 cycles. Every ready and
 every valid output of the top is 0 from the second rising edge of ``sched_clk`` after
 ``sched_rst_n`` falls, the edge at which the synchronized reset goes low, until the sweep has ended.

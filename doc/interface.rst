@@ -150,11 +150,13 @@ Each NIC link has an input register and four 32-entry queues, one for each shard
 class write enters the queue of its flow's shard. A quantum write enters all four queues of its
 link, one a cycle. A class-set write is applied to the class-set table in the cycle after it leaves
 the input register, ahead of anything queued. When both links carry a class-set write in the same
-cycle, link 0's is applied first and link 1's one cycle later.
+cycle, link 0's is applied first and link 1's one cycle later. Whenever both links hold a class-set
+write, link 0's is applied first, so link 1's waits while link 0 sends one in every cycle.
 
 ``nic_ready`` is 0 while the input register holds a word that cannot yet be written, that is, while
-its queue is full or a quantum write still has queues to enter. Words already queued for other
-shards keep moving while a link waits. Order is kept for each link and shard, which keeps every flow
+its queue is full or a quantum write still has queues to enter. ``nic_ready`` is 1 in the cycle in
+which the held word is written, so after a quantum write it is 0 for three cycles when the four
+queues have room. Words already queued for other shards keep moving while a link waits. Order is kept for each link and shard, which keeps every flow
 in order for each link. The order between the two links is free.
 
 Requests, grants and releases
@@ -197,6 +199,10 @@ the flow number, and it has a pending bit.
      - any
      - unchanged (release dropped)
 
+A request accepted at the edge at which the core's grant enters the output stage finds the entry
+bound and sets pending. A core must not send a request before it has taken the grant of its
+previous one.
+
 ``core_req_ready`` is 1 whenever the block is out of reset, because every request is either taken
 or dropped at once. A request and a release of one bound core in the same cycle leave the entry
 waiting. A dropped request or release has no other effect. Misses are never passed to a core. The
@@ -215,15 +221,19 @@ Each cycle every shard may take one request. The 64 cores form four groups of 16
 16g+15), and shard s offers to group ``(s + n) mod 4`` in cycle n, so no core is offered to two
 shards at once. Inside its group the shard takes, round robin, a waiting core whose class set
 contains a class that is ready at that shard. Failing that it takes a waiting core whose class set
-contains a class that is parked at that shard (bound with queued events), but only while no other
-such request to that shard is outstanding.
+contains a class that is parked at that shard and no class that is ready at any shard, but only
+while no other such request to that shard is outstanding. A class is parked at a shard while a
+bound flow of that class there has queued events. The round robin moves past a core when its
+request is sent to a shard, whether the shard serves it or returns a miss.
 
 Grants from the four shards to one cluster link are taken round robin into the link's output
 stage, an output register and a skid register, so a link holds at most two grants while
 ``core_gnt_ready`` is 0. A grant is taken only while the skid register is empty, and the core's
 entry becomes bound in the cycle its grant enters the output stage, which may be before the core
 sees it. A grant gives the core number inside the cluster, the flow number and the event
-descriptor. The core must later release that flow number on ``core_rel``.
+descriptor. The core must later release that flow number on ``core_rel``. A grant that its link
+cannot take holds up its shard's later grants to every link, so a link that keeps
+``core_gnt_ready`` at 0 stops the grants of the whole block until it takes its grants.
 
 Shard operation
 ~~~~~~~~~~~~~~~
@@ -359,12 +369,19 @@ Timing at the ports
      - Value
    * - Release to grant, no contention, request waiting at the shard or in its hold register
      - ``gnt_valid`` at most 9 cycles after the cycle the release is accepted at ``rel_*``
+   * - Release to grant at the top, no contention, request waiting at the shard or in its hold
+       register
+     - ``core_gnt_valid`` at most 14 cycles after the release's transfer on ``core_rel``
    * - Shard throughput, every queue kept full
      - one grant every 3 cycles, 297.7 M events/s at 893 MHz
    * - Top throughput, every shard saturated
      - 1,190.7 M events/s (at least 1,190 required)
    * - Pass-through bus
      - ``pbus_out`` equals ``pbus_in`` of exactly two ``bus_clk`` cycles earlier
+
+The throughput figure holds while every shard has events queued. Hashed traffic at the line rate of
+both ports loads every shard's add slot to its limit, so it is carried only while the stores hold a
+reserve, and a shard that falls behind stops the link.
 
 Where requests meet
 -------------------
@@ -394,8 +411,19 @@ Where requests meet
      - Dropped.
    * - Class-set writes on both links in one cycle
      - Link 0 first, link 1 one cycle later.
+   * - Class-set writes on both links in consecutive cycles
+     - Whenever both links hold a class-set write, link 0's is applied first, so link 1's waits
+       while link 0 sends one in every cycle.
    * - Full link store
      - Adds wait in their queues. Releases and dequeues go on, and each grant frees one entry.
+       Before ``nic_ready`` falls the block takes 552 events for one shard from one link, and 586
+       from both: 518 for the shard (512 in its link store, 4 in its add queue, and the dispatch's
+       add register and skid register) and 34 a link (32 in its queue, the queue's staging
+       register and the input register).
+   * - A link that keeps ``core_gnt_ready`` at 0
+     - Its grants wait at the heads of the shards' grant queues, and each shard's later grants to
+       every link wait behind them, so the grants of the whole block stop until the link takes its
+       grants.
    * - Request that only a parked class can serve, hold register in use
      - Miss returned at once.
 
@@ -405,7 +433,10 @@ Scheduler reset
 ``sched_rst_n`` is synchronized by two flops in the top, and every shard gets the synchronized reset
 one cycle later. A scheduler reset clears every queue, the core entries, the class sets and the
 quanta to their reset values, and then each shard sweeps its flow contexts to idle (128 cycles).
-Every ready and every valid output of the top is 0 from the second rising edge of ``sched_clk``
+The sweep starts when the reset ends, so every ready is 1 again from the 135th rising edge of
+``sched_clk`` after ``sched_rst_n`` rises, whatever the length of the reset. Hold ``sched_rst_n``
+low for at least two rising edges of a running ``sched_clk``. A shorter pulse, or a reset while
+``sched_clk`` is stopped, may leave the block as it was. Every ready and every valid output of the top is 0 from the second rising edge of ``sched_clk``
 after ``sched_rst_n`` falls, the edge at which the synchronized reset goes low, until the sweep has
 ended, so no port of the top takes a transfer while the logic behind it is in reset. Every ready
 and valid output of a shard is 0 from the second cycle in which its own ``rst_n`` is low, because

@@ -102,9 +102,10 @@ Every shard port is registered on both sides, so each crossing of a shard edge r
 a flop through at most a little steering logic.
 
 Allocation is exclusive without any comparison between shards. The 64 cores form four groups of
-16, and in cycle n shard s only looks at group ``(s + n) mod 4``. A request that meets only a parked
-class is sent to a shard only while no other such request is outstanding there, so that parked
-requests cannot fill the shard's two-entry request queue and hold off requests for ready classes.
+16, and in cycle n shard s only looks at group ``(s + n) mod 4``. A request whose class set contains a
+class parked at a shard and no class that is ready at any shard is sent to that shard only while no
+other such request is outstanding there, so that parked requests cannot fill the shard's two-entry
+request queue and hold off requests for ready classes.
 
 A request that arrives while its core is still bound (its release is behind other releases to the
 same shard) sets the core's pending bit instead of being dropped. The release then leaves the core
