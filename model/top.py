@@ -163,8 +163,11 @@ class Top:
                 chosen = core
                 break
         if chosen is None and self.parked_core[shard_index] is None:
+            ready_anywhere = 0
+            for other in self.shards:
+                ready_anywhere |= other.cls_ready
             for core in waiting:
-                if self.class_sets[core] & shard.cls_parked:
+                if self.class_sets[core] & shard.cls_parked and not self.class_sets[core] & ready_anywhere:
                     chosen = core
                     parked_choice = True
                     break

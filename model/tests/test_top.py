@@ -195,6 +195,27 @@ def test_parked_choice_limited_to_one_outstanding():
     assert top.dispatch(0) is None
 
 
+def test_parked_choice_skips_a_core_with_a_class_ready_elsewhere():
+    top = Top()
+    parked = top.shards[2]
+    parked.add(0, 1, 1)
+    parked.add(0, 1, 2)
+    parked.queues["req"].append((0, (60, 0xFF)))
+    assert parked.dequeue()[0] == "gnt"
+    assert parked.cls_parked == 1
+    top.shards[1].add(0, 5, 3)
+    assert top.shards[1].cls_ready == 1
+    top.class_sets[16] = 0x001
+    top.cores[16].state = WAITING
+    for cycle in range(4):
+        top.cycle = cycle
+        taken = top.dispatch(2)
+        assert taken is None
+        assert top.parked_core[2] is None
+    top.cycle = 0
+    assert top.dispatch(1) == 16
+
+
 def test_end_to_end_order_and_ownership():
     rng = random.Random(5)
     top = Top()
