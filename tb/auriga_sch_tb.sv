@@ -1245,6 +1245,7 @@ module auriga_sch_tb;
       "link_order":   test_link_order();
       "hold_order":   test_hold_order();
       "quantum_clamp": test_quantum_clamp();
+      "parked_ready": test_parked_ready();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

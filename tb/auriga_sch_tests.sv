@@ -1570,3 +1570,111 @@
              quantum_taken_cycle[0], quantum_taken_cycle[1]);
     probe_quanta('{0, 1, 2, 6}, "quanta after the reset");
   endtask
+
+  // The ports give no request-to-grant figure. The bound takes the shard's nine cycles from
+  // release to grant, adds the rotation's three cycles and three top register stages on each of
+  // the request and grant paths (18 cycles), and leaves margin well short of the 64-cycle hold.
+  localparam int PARKED_READY_BOUND = 24;
+  localparam int PARKED_READY_WATCH = 200;
+
+  // Serve a core whose class is parked at one shard and ready at another
+  task automatic parked_ready_round(int cls, int ready_shard, int parked_shard, int asker, int holder, int offset,
+                                    output int lag);
+    int flows [$];
+    int parked_flow;
+    int ready_flow;
+    int origin;
+    int asked;
+    origin = cycle;
+    pick_flows(parked_shard, 1, flows);
+    pick_flows(ready_shard, 1, flows);
+    parked_flow = flows[0];
+    ready_flow = flows[1];
+
+    // Bind the parked flow with two events queued behind the granted one
+    send_flow_class(0, parked_flow, cls);
+    for (int k = 0; k < 3; k++) send_event(0, parked_flow, rand_range(1, 16383));
+    core_manual[holder] = 1;
+    queue_request(holder);
+    wait_bound(holder, 300, "parked_ready parking");
+    if (core_flow[holder] != parked_flow) fail("bench: holder took another flow");
+
+    // Give the asker the class alone and make a flow of it ready at the other shard
+    send_class_set(1, asker, 12'(1) << cls);
+    send_flow_class(1, ready_flow, cls);
+    send_event(1, ready_flow, rand_range(1, 16383));
+    wait_sent(300, "parked_ready setup");
+    if (cycle > origin + 100) fail($sformatf("bench: setup ended %0d cycles after reset", cycle - origin));
+
+    // Ask at a fixed distance from reset, so that the offset alone moves the rotation phase
+    while (cycle < origin + 250 + offset) @(cycle_done);
+    if (class_sets_applied != 1 || core_set[asker] != 12'(1) << cls) fail("bench: asker's class set not applied");
+    if (flow_owner[parked_flow] != holder || pending_events[0][parked_flow].size() != 2) begin
+      fail("bench: parked flow not bound with two events queued");
+    end
+    if (flow_owner[ready_flow] >= 0 || pending_events[1][ready_flow].size() != 1) fail("bench: ready flow not waiting");
+    core_manual[asker] = 1;
+    queue_request(asker);
+    while (core_state[asker] != ASKED) @(cycle_done);
+    asked = cycle;
+
+    // Watch the grant, with the parked flow kept by its holder throughout
+    while (core_state[asker] == ASKED && cycle - asked < PARKED_READY_WATCH) begin
+      @(cycle_done);
+      if (flow_owner[parked_flow] != holder) fail($sformatf("parked flow %0d left core %0d", parked_flow, holder));
+    end
+    if (core_state[asker] == BOUND) begin
+      lag = cycle - asked;
+      if (core_flow[asker] != ready_flow) begin
+        fail($sformatf("core %0d took flow %0d, not the ready flow %0d", asker, core_flow[asker], ready_flow));
+      end
+      $display("parked_ready: class %0d ready at shard %0d, parked at shard %0d, offset %0d, core %0d granted flow %0d in %0d cycles",
+               cls, ready_shard, parked_shard, offset, asker, ready_flow, lag);
+    end else begin
+      lag = -1;
+      $display("parked_ready: class %0d ready at shard %0d, parked at shard %0d, offset %0d, core %0d not granted in %0d cycles",
+               cls, ready_shard, parked_shard, offset, asker, PARKED_READY_WATCH);
+      release_core(holder);
+      wait_bound(asker, 300, "parked_ready after the parked flow's release");
+    end
+
+    // Let both cores go and restore the asker's set
+    release_core(holder);
+    release_core(asker);
+    send_class_set(1, asker, ALL_CLASSES);
+    wait_sent(300, "parked_ready");
+    wait_cycles(40);
+    drain(3000);
+  endtask
+
+  task automatic test_parked_ready();
+    int classes [$];
+    int ready_shards [$];
+    int parked_shards [$];
+    int askers [$];
+    int holders [$];
+    int lag;
+    int late;
+    max_cycles = 6000;
+    late = 0;
+
+    // Cover every shard on both sides and ready shards 1, 2 and 3 steps after the parked one
+    classes = '{3, 11, 6, 0};
+    ready_shards = '{1, 0, 2, 3};
+    parked_shards = '{0, 2, 3, 1};
+    askers = '{5, 37, 58, 20};
+    holders = '{40, 18, 9, 63};
+    foreach (classes[i]) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        if (i > 0 || offset > 0) start_run();
+        parked_ready_round(classes[i], ready_shards[i], parked_shards[i], askers[i], holders[i], offset, lag);
+        if (lag < 0 || lag > PARKED_READY_BOUND) late++;
+      end
+    end
+    $display("parked_ready: %0d of %0d requests granted later than %0d cycles", late, 4 * classes.size(),
+             PARKED_READY_BOUND);
+    if (late > 0) begin
+      fail($sformatf("%0d requests with their class ready at one shard waited past %0d cycles while it was parked at another",
+                     late, PARKED_READY_BOUND));
+    end
+  endtask
