@@ -64,7 +64,7 @@
    "+test=misbehave,hold,hold_order",
    "+test=one_core,skew",
    "+test=rel_req,store",
-   "+test=parked,link_order,parked_ready",
+   "+test=parked,link_order,parked_ready,parked_classes",
    "+test=backpressure,drr",
    "+test=drr +seed=2"
   ]

@@ -1246,6 +1246,7 @@ module auriga_sch_tb;
       "hold_order":   test_hold_order();
       "quantum_clamp": test_quantum_clamp();
       "parked_ready": test_parked_ready();
+      "parked_classes": test_parked_classes();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

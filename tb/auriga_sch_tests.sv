@@ -1678,3 +1678,157 @@
                      late, PARKED_READY_BOUND));
     end
   endtask
+
+  // The release bound is the 14 cycles from the release's transfer to core_gnt_valid, which the
+  // bench samples one edge later. The event bound adds the ingress path to the shard's add slot
+  // (five register stages and a three-cycle frame) to the 24-cycle request bound of parked_ready,
+  // and stays well short of the 64-cycle hold that a stale parked class costs. The asker waits
+  // long enough to reach the hold register, plus up to 11 cycles to move the rotation and frame
+  // phases.
+  localparam int PARKED_RELEASE_BOUND = 15;
+  localparam int PARKED_EVENT_BOUND = 32;
+  localparam int PARKED_ASK_WAIT = 24;
+
+  task automatic wait_asked(int core, string what);
+    int start;
+    start = cycle;
+    while (core_state[core] != ASKED) begin
+      @(cycle_done);
+      if (cycle - start > 50) fail($sformatf("bench: %s: request of core %0d not taken", what, core));
+    end
+  endtask
+
+  // Hold a core for a class parked at one shard, then ask again once the class is parked nowhere
+  task automatic parked_class_round(int shard, int cls, int other_shard, int asker, int holder,
+                                    output int release_lag, output int event_lag);
+    int flows [$];
+    int parked_flow;
+    int other_flow;
+    int events_before;
+    int start;
+    pick_flows(shard, 1, flows);
+    pick_flows(other_shard, 1, flows);
+    parked_flow = flows[0];
+    other_flow = flows[1];
+
+    // Bind the parked flow with one event queued behind the granted one
+    send_flow_class(0, parked_flow, cls);
+    send_flow_class(1, other_flow, cls);
+    send_class_set(1, asker, 12'(1) << cls);
+    core_manual[holder] = 1;
+    queue_request(holder);
+    send_event(0, parked_flow, rand_range(1, 16383));
+    wait_bound(holder, 300, "parked_classes parking");
+    if (core_flow[holder] != parked_flow) fail("bench: holder took another flow");
+    send_event(0, parked_flow, rand_range(1, 16383));
+    wait_sent(300, "parked_classes parking");
+    wait_cycles(SET_MARGIN);
+    if (core_set[asker] != 12'(1) << cls) fail("bench: asker's class set not applied");
+    if (flow_owner[parked_flow] != holder || pending_events[0][parked_flow].size() != 1) begin
+      fail("bench: parked flow not bound with one event queued");
+    end
+
+    // Ask while the class is parked at the shard and ready nowhere
+    core_manual[asker] = 1;
+    queue_request(asker);
+    wait_asked(asker, "parked_classes hold");
+    wait_cycles(PARKED_ASK_WAIT + rand_range(0, 11));
+    if (core_state[asker] != ASKED) fail($sformatf("core %0d granted while class %0d was ready nowhere", asker, cls));
+
+    // Release the parked flow to the held core
+    release_core(holder);
+    start = cycle;
+    while (flow_owner[parked_flow] == holder) begin
+      @(cycle_done);
+      if (cycle - start > 50) fail("bench: holder's release not taken");
+    end
+    start = cycle;
+    while (flow_owner[parked_flow] < 0) begin
+      @(cycle_done);
+      if (cycle - start > 200) fail($sformatf("parked flow %0d not taken within 200 cycles of its release", parked_flow));
+    end
+    release_lag = cycle - start;
+    if (flow_owner[parked_flow] != asker) begin
+      fail($sformatf("parked flow %0d went to core %0d, not to the waiting core %0d", parked_flow,
+                     flow_owner[parked_flow], asker));
+    end
+
+    // Free the flow and ask again with the class neither parked nor ready
+    release_core(asker);
+    start = cycle;
+    while (core_state[asker] != IDLE) begin
+      @(cycle_done);
+      if (cycle - start > 50) fail("bench: asker's release not taken");
+    end
+    core_manual[asker] = 1;
+    queue_request(asker);
+    wait_asked(asker, "parked_classes clear");
+    wait_cycles(PARKED_ASK_WAIT + rand_range(0, 11));
+    if (core_state[asker] != ASKED) fail($sformatf("core %0d granted while class %0d was ready nowhere", asker, cls));
+
+    // Send one event of the class to another shard
+    events_before = events_total;
+    send_event(1, other_flow, rand_range(1, 16383));
+    start = cycle;
+    while (events_total == events_before) begin
+      @(cycle_done);
+      if (cycle - start > 50) fail("bench: event not taken at ingress");
+    end
+    start = cycle;
+    while (core_state[asker] != BOUND) begin
+      @(cycle_done);
+      if (cycle - start > 200) fail($sformatf("core %0d not granted within 200 cycles of an event of class %0d", asker, cls));
+    end
+    event_lag = cycle - start;
+    if (core_flow[asker] != other_flow) begin
+      fail($sformatf("core %0d took flow %0d, not flow %0d of shard %0d", asker, core_flow[asker], other_flow, other_shard));
+    end
+
+    // Let the asker go and restore its set
+    release_core(asker);
+    send_class_set(1, asker, ALL_CLASSES);
+    wait_sent(300, "parked_classes");
+    start = cycle;
+    while (core_state[asker] != IDLE) begin
+      @(cycle_done);
+      if (cycle - start > 50) fail("bench: asker's release not taken");
+    end
+    wait_cycles(SET_MARGIN);
+  endtask
+
+  task automatic test_parked_classes();
+    int release_lag;
+    int event_lag;
+    int worst_release;
+    int worst_event;
+    int late;
+    max_cycles = 20000;
+    worst_release = 0;
+    worst_event = 0;
+    late = 0;
+
+    // Cover every class at every shard, moving the asker's group and the other shard round
+    for (int shard = 0; shard < 4; shard++) begin
+      for (int cls = 0; cls < NUM_CLASSES; cls++) begin
+        int other_shard;
+        int asker;
+        int holder;
+        other_shard = (shard + 1 + cls % 3) % 4;
+        asker = 16 * ((shard + cls) % 4) + (5 * cls + 3 * shard) % 16;
+        holder = (asker + 32 + cls) % CORES;
+        parked_class_round(shard, cls, other_shard, asker, holder, release_lag, event_lag);
+        $display("parked_classes: shard %0d class %0d, core %0d granted %0d cycles after the parked flow's release and %0d cycles after an event at shard %0d",
+                 shard, cls, asker, release_lag, event_lag, other_shard);
+        if (release_lag > worst_release) worst_release = release_lag;
+        if (event_lag > worst_event) worst_event = event_lag;
+        if (release_lag > PARKED_RELEASE_BOUND || event_lag > PARKED_EVENT_BOUND) late++;
+      end
+    end
+    $display("parked_classes: worst %0d cycles from a release, %0d from an event, %0d of %0d rounds late", worst_release,
+             worst_event, late, 4 * NUM_CLASSES);
+    if (late > 0) begin
+      fail($sformatf("%0d of %0d rounds granted past %0d cycles from the release or %0d from the event", late,
+                     4 * NUM_CLASSES, PARKED_RELEASE_BOUND, PARKED_EVENT_BOUND));
+    end
+    drain(3000);
+  endtask
