@@ -72,6 +72,11 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Place for wire length and routes alone. Timing-driven placement buffered and weighted the request
+# crossbar's picks into channel 2 and the north strip until global routing overflowed there at both
+# grades (runs/top_route_3.rst). The repairs after placement, the tree and global routing take the
+# timing back.
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 export SCAN_CHAINS = sched_clk:9:0 bus_clk:2:9
 export SCAN_BLOCK_CHAINS = sch_shard:8:11
