@@ -479,8 +479,9 @@ ECOs
 A change asked for as an ECO leaves the RTL, the testbench and the layout scripts of the frozen
 design as they are, so that ``make layout`` still rebuilds its database. The ECO is a folder
 ``eco/NAME`` beside them, and ``make eco ECO=NAME`` takes it onto the routed layout of its level with
-spare cells and metal alone. No cell is added, moved or resized. Release 1.3 is such an ECO,
-``eco/quantum_clamp``, on release 1.2's shard (the plan, section Release 1.3 ECO).
+spare cells and metal alone. No cell is added, moved or resized. ``eco/quantum_clamp`` is such an
+ECO on release 1.2's shard. Release 1.3 holds its change in the RTL and is a new layout, so that ECO
+runs only at commit 2acd0a3, whose RTL is release 1.2's (the plan, section Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -538,24 +539,24 @@ An ECO starts from the routed database of its level,
 rebuild exactly the base of an ECO in a later checkout, you check out the release commit that the
 ECO names, keep ``LAYOUT_THREADS`` at its default of 4 and run ``make layout`` with the tool
 versions of ``tools/README.rst``. The databases, DEF files and netlists then come out the same:
-release 1.3's base equals release 1.2's byte for byte at both levels and grades
-(:doc:`../runs/eco_quantum_clamp_1`). The GDS files carry the time they were written, so they differ in
+release 1.2's base rebuilt at commit 2acd0a3 equalled release 1.2's byte for byte at both levels and
+grades (:doc:`../runs/eco_quantum_clamp_1`). The GDS files carry the time they were written, so they differ in
 those bytes only. The layout's stamps hold the thread count and the router's version, because a
 rebuild with either changed can place and route the level differently, and the ECO's spares and
 slack would then be another layout's.
 
-The next ECO starts from release 1.3's layouts. You list ``quantum_clamp`` in its ``after`` file,
-write its RTL and testbench patches against the patched copies in ``build/eco/quantum_clamp/``, and
-write its gate-level patch against release 1.3's netlist of the level,
-``build/eco/quantum_clamp/build/layout/LEVEL/final/LEVEL.v`` (``build/grade950/...`` at 950 MHz).
-``make eco`` then applies release 1.3's patches ahead of its own, starts from the flow variant
-``eco_quantum_clamp``, and reads the earlier ECO's spares as used. Its configuration's ``[frozen]``
-start is release 1.3's DEF, for instance
-``start = "build/eco/quantum_clamp/${build}/layout/sch_shard/final/sch_shard.def"``. Since the
-stage starts from the flow variant ``eco_quantum_clamp``, you run ``make eco ECO=quantum_clamp`` (or
-``make signoff``) in the same ``build/`` first. A trial ECO chained this way at 893 MHz took 15
-spares, none of the quantum clamp's, and passed the seven ECO checks against release 1.3's DEF
-(:doc:`../runs/eco_chain_trial_1`); its top and the 950 MHz grade were not tried.
+The next ECO starts from release 1.3's layouts, which ``make layout`` builds at release 1.3's commit,
+and needs no ``after`` file. ECOs on one base chain through ``after``. You list the earlier ECO
+there, write the RTL and testbench patches against the patched copies in ``build/eco/EARLIER/``,
+and write the gate-level patch against the earlier ECO's netlist of the level,
+``build/eco/EARLIER/build/layout/LEVEL/final/LEVEL.v`` (``build/grade950/...`` at 950 MHz). ``make
+eco`` then applies the earlier patches ahead of the new ones, starts from the flow variant
+``eco_EARLIER``, and reads the earlier ECO's spares as used. The configuration's ``[frozen]`` start
+is the earlier ECO's DEF, for instance
+``start = "build/eco/EARLIER/${build}/layout/sch_shard/final/sch_shard.def"``, and you run ``make
+eco ECO=EARLIER`` in the same ``build/`` first. A trial ECO chained this way on ``quantum_clamp`` at
+893 MHz, at commit 2acd0a3, took 15 spares, none of the quantum clamp's, and passed the seven ECO
+checks (:doc:`../runs/eco_chain_trial_1`); its top and the 950 MHz grade were not tried.
 
 Running an ECO
 ~~~~~~~~~~~~~~
@@ -621,10 +622,10 @@ checkout's own files and compares the base with itself. Give ``ECO_CHECKS`` to r
 checks, each set into a folder of its own. ``make eco-bench ECO=NAME`` runs the bench groups of both
 configurations side by side, as CI does.
 
-``make signoff`` builds the base, lays release 1.3's ECO onto it (``RELEASE_ECO``, by default
-``quantum_clamp``), signs off both ECO configurations and runs the own checks on the ECO's design.
-``make signoff RELEASE_ECO=`` (or ``make signoff-base``) signs off the base alone, and ``make
-handoff`` collects the views of the design that ``RELEASE_ECO`` names.
+``make signoff`` builds both levels, signs them off and runs the own checks on them. With
+``RELEASE_ECO=NAME`` it lays that ECO onto the base and signs off the ECO's configurations and
+runs the own checks on the ECO's design instead, and ``make handoff`` then collects the ECO's
+views.
 
 Open items
 ----------

@@ -616,82 +616,30 @@ The figures come from the final layouts of commit d963e02 at both grades, the la
 record ``signoff_5``, as the project's targets check gives them. The share is of the level's own
 cell area without the spares, the shards and the memories.
 
-Release 1.3 ECO
----------------
+Release 1.3
+-----------
 
-Release 1.3 raises a quantum write below 16,383 to 16,383 (:doc:`interface`, section Quantum
-writes). It is made as a metal-only ECO, ``eco/quantum_clamp``, on release 1.2's routed shard at
-both grades, and the top keeps its own layout around the four changed shards. In the RTL,
-``sch_drr`` drops the minimum compare from its write enable and stores the larger of the written
-quantum and 16,383.
+Release 1.3 changes two outcomes at the ports from release 1.2, and is a new layout of both levels
+at both grades.
 
-In release 1.2's netlist each of quantum bits 13 to 0 is loaded into all twelve classes through one
-AND2 with the synchronized reset, and the bit itself comes from an inverter whose input carries it
-inverted. A quantum below 16,383 has bits 16 to 14 at 0, so it is raised by setting bits 13 to 0
-whenever those three bits are 0. The compare is an AND4 whose only load is one input of the OR5
-that collects the reasons to ignore a write, so holding that input at 0 removes it from the
-enables of all twelve classes' clock gates. The gate-level patch therefore holds 17 gates:
+* A quantum write below 16,383 sets the quantum to 16,383 (:doc:`interface`, section Quantum
+  writes). ``sch_drr`` drops the minimum compare from its write enable and stores the larger of the
+  written quantum and 16,383.
+* A waiting core is held for a class parked at a shard only when no class of its set is ready at
+  any shard (:doc:`interface`, section Requests, grants and releases). ``req_xbar`` registers the
+  union of the four shards' ``cls_ready`` beside its copies of them (``ready_anywhere``), and each
+  group's parked pick leaves out a core whose class set meets it. In release 1.2 the shard that the
+  rotation reached first could take the core for its parked class while the class was ready at
+  another shard, and hold it for 64 cycles a time for as long as the parked flow stayed bound.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Gates
-     - Function
-   * - NOR2 of bits 16 and 15, then AND2 and NAND2 with bit 14 inverted
-     - Bits 16 to 14 at 0, in both senses
-   * - Seven OR2s (bits 6 to 0)
-     - The bit or'ed with the first, into the bit's AND2
-   * - Seven NAND2s (bits 13 to 7)
-     - The inverted bit nand'ed with the second, into the bit's AND2
-   * - None
-     - Input A of the write enable's OR5 moved to a spare group's tie net
-
-The whole-cone copy that the ECO stage makes without a gate-level patch would copy the next-state
-cone of every one of the 168 changed quantum flops and of the twelve clock-gate enables, including
-the add queue's head multiplexer. The patch's NAND2s take the inverted bits because the spare
-groups near the quantum AND2s hold about eight gates that serve an OR2 within the 16 um reach, and
-NAND2, OAI21 and AOI21 spares serve the rest. The layout step adds a spare buffer on each new net
-that a weak spare drives farther than 12 um.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - 893 MHz
-     - 950 MHz
-   * - Spares used (gates and buffers)
-     - 24 (17 and 7)
-     - 21 (17 and 4)
-   * - Spare groups used
-     - 6
-     - 5
-   * - Farthest spare from its gate's pins
-     - 15.98 um
-     - 15.84 um
-   * - Base pins moved
-     - 15
-     - 15
-   * - Nets routed again
-     - 62 (sign-off ``frozen``)
-     - 53 (sign-off ``frozen``)
-   * - Mapping's estimate of the latest arrival after the clock
-     - 672.3 ps
-     - 696.2 ps
-   * - Worst setup at SS at the changed ends (quantum D pins, clock-gate enables)
-     - +181.6 ps, +133.7 ps
-     - +146.5 ps, +99.6 ps
-   * - Worst hold at FF at the changed ends
-     - +50.2 ps, +86.7 ps
-     - +39.5 ps, +78.6 ps
-   * - Shard setup at SS and hold at FF
-     - +37.3 ps, +7.7 ps
-     - +32.5 ps, +8.2 ps
-
-The figures come from ``eco.rpt``, the final stage (``make eco-ends``) and sign-off of the layouts
-of :doc:`../runs/signoff_6`, whose spares and nets equal those of
-:doc:`../runs/eco_quantum_clamp_1`. At 893 MHz the worst setup path through the new nets, timed
-once in sign-off's session, had +252.8 ps (:doc:`../runs/eco_quantum_clamp_1`). Every cell of the base stays where it was, the shard's M1 to M5
-base layers keep their cells, and the top's DEF is the base's byte for byte.
+The quantum change was first made as a metal-only ECO on release 1.2's shard,
+``eco/quantum_clamp``: a 17-gate patch on spare cells that signed off at both levels and grades
+(:doc:`../runs/eco_quantum_clamp_1`, :doc:`../runs/signoff_6`). Its scripts and patches stay in the
+tree and run at commit 2acd0a3, whose RTL is release 1.2's. The parked rule cannot be made that
+way. It tests each of the 64 cores' 12-bit class sets against the union, at least eight gates a
+core even with the spares' AOI21 and OAI21 cells, in the request crossbar's corner of the top,
+while every spare group holds one cell of each function and the ECO stage reaches 16 um
+(:doc:`../runs/parked_ready_1`).
 
 Sizes
 -----
