@@ -1,13 +1,16 @@
 Release 1.3
 ===========
 
-Release 1.3 is release 1.2 with the metal-only ECO ``eco/quantum_clamp`` (a quantum write below
-16,383 sets the quantum to 16,383). It is not yet made: no fresh clone has yet run every command of
-the release, at both grades, with sign-off's ``lock`` check applicable. This record holds the
+Release 1.3 holds two changes to release 1.2: a quantum write below 16,383 sets the quantum to
+16,383, and a waiting core is held for a class parked at a shard only when no class of its set is
+ready at any shard (:doc:`parked_ready_1`). It was first to be release 1.2 with the metal-only ECO
+``eco/quantum_clamp``. The second change does not fit on the spares, so release 1.3 is a new layout
+of both levels with both changes in ``rtl/`` (:doc:`top_route_3`). It is not yet made: no fresh
+clone of its commit has yet run every command of the release at both grades. This record holds the
 attempts so far.
 
-Attempt 1: 893 MHz, without the lock
-------------------------------------
+Attempt 1: the quantum clamp ECO at 893 MHz, without the lock
+-------------------------------------------------------------
 
 One fresh clone of commit 57cbf53, with ``build/`` an empty folder, ran the commands below on the
 machine's 15 cores on 2026-12-22 and 23, with no variable or flag beyond those shown. It lay in a
@@ -57,7 +60,7 @@ What remains for the release
 ----------------------------
 
 - A fresh clone of the release commit in a folder beside which the lock lies, so that sign-off's
-  ``lock`` check compares ``rtl/`` and ``tb/`` with it in every run.
+  ``lock`` check compares the locked files with it in every run.
 - In that clone: ``make signoff`` and ``make signoff GRADE=950``, ``make handoff`` and ``make handoff
-  GRADE=950`` with their checks, and ``signoff run ... --release`` on both ECO configurations at
+  GRADE=950`` with their checks, and ``signoff run signoff/LEVEL.toml --release`` on both levels at
   each grade, each with its own ``--out``.

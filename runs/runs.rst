@@ -354,12 +354,19 @@ The top's trial repeated on release 1.2's base, where the nearest-spare mapping 
 on that base, after the stage's mapping came to be judged by estimated timing, with all seven ECO
 checks passing at both levels, in `eco_trial_3 <eco_trial_3.rst>`_.
 
-Release 1.3's ECO, ``eco/quantum_clamp`` on release 1.2's base, laid out and signed off with
+The quantum clamp as a metal-only ECO, ``eco/quantum_clamp`` on release 1.2's base, laid out and signed off with
 ``--only`` at both grades, with its patch, spares and nets, is in
 `eco_quantum_clamp_1 <eco_quantum_clamp_1.rst>`_; the whole sign-off of its configurations at both
 levels of both grades, which renewed their rows of the run record, with the own checks on its
 design, their bad-input cases, the slack at the changed ends and the hand-off, in
 `signoff_6 <signoff_6.rst>`_.
 
-A second ECO chained on release 1.3's shard with ``after``, which took none of the quantum clamp's
+A second ECO chained on the quantum clamp's shard with ``after``, which took none of the quantum clamp's
 spares and passed the seven ECO checks, is in `eco_chain_trial_1 <eco_chain_trial_1.rst>`_.
+
+The request crossbar's mend (a core is held for a parked class only when no class of its set is
+ready at any shard), with the top bench's tests failing before it and passing after it, the two
+mutants that survived them and the test that catches both, and why the mend is no ECO, is in
+`parked_ready_1 <parked_ready_1.rst>`_. The top's global routing with the mend, the changes judged
+there and the one that release 1.3 keeps, is in `top_route_3 <top_route_3.rst>`_. The first attempt
+at release 1.3, as the quantum clamp ECO, is in `release_1_3 <release_1_3.rst>`_.
