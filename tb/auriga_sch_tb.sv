@@ -222,11 +222,15 @@ module auriga_sch_tb;
   localparam int DRR_MARGIN = 4;
   localparam int DRR_SETTLE = 16;
   localparam int QUANTUM_ORDER_CYCLES = 400;
+  localparam int DRR_STATES = 64;
   bit          drr_on [4];
   int          drr_checked [4];
   int          drr_refills [4];
-  longint      drr_deficit [4][16];
-  int          drr_pointer [4];
+  int          drr_unsure [4];
+  int          drr_states [4];
+  int          drr_states_max [4];
+  longint      drr_deficit [4][DRR_STATES][16];
+  int          drr_pointer [4][DRR_STATES];
   longint      drr_service [4][16];
   int          drr_quantum [16];
   bit          drr_quantum_known [16];
@@ -344,9 +348,12 @@ module auriga_sch_tb;
       drr_on[s] = 0;
       drr_checked[s] = 0;
       drr_refills[s] = 0;
-      drr_pointer[s] = 0;
+      drr_unsure[s] = 0;
+      drr_states[s] = 1;
+      drr_states_max[s] = 1;
+      drr_pointer[s][0] = 0;
       for (int c = 0; c < 16; c++) begin
-        drr_deficit[s][c] = 0;
+        drr_deficit[s][0][c] = 0;
         drr_service[s][c] = 0;
         drr_flows[s][c].delete();
       end
@@ -580,15 +587,22 @@ module auriga_sch_tb;
     return -1;
   endfunction
 
-  // Predict the class of a shard's next grant from its deficits, pointer and the eligible classes
+  // Follow a shard's grant with every candidate state of the model. Each class of unknown
+  // readiness is tried both eligible and not, and only the states that give the granted class
+  // are kept. A grant counts as predicted only when every try gave the same class.
   task automatic drr_step(int shard, int core, int flow, logic [39:0] desc);
     int cls;
-    int expected;
-    int pointer;
-    bit refill;
+    int cost;
+    int states;
+    int unknown [$];
+    int next_states;
+    longint next_deficit [DRR_STATES][16];
     logic [11:0] set;
-    logic [11:0] eligible;
-    string deficits;
+    logic [11:0] known;
+    logic [15:0] predicted;
+    bit all_refill;
+    string first_state;
+    string classes;
 
     cls = drr_flow_class[flow];
     if (cls < 0) begin
@@ -597,64 +611,125 @@ module auriga_sch_tb;
       drr_on[shard] = 0;
       return;
     end
+
+    // Sort the core's classes by readiness at the shard
     set = core_set_mask(core);
-    eligible = '0;
+    known = '0;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       if (!set[c]) continue;
       if (c == cls) begin
-        eligible[c] = 1;
+        known[c] = 1;
       end else begin
         case (drr_ready(shard, c))
-          1: eligible[c] = 1;
-          0: eligible[c] = 0;
-          default: begin
-            $display("drr: shard %0d class %0d readiness unknown, model stopped after %0d grants", shard, c,
-                     drr_checked[shard]);
-            drr_on[shard] = 0;
-            return;
-          end
+          1: known[c] = 1;
+          0: known[c] = 0;
+          default: unknown.push_back(c);
         endcase
       end
     end
 
-    // Pick from the pointer among positive deficits, else refill and pick after the pointer
-    pointer = drr_pointer[shard];
-    expected = -1;
-    for (int k = 0; k < NUM_CLASSES && expected < 0; k++) begin
-      int c;
-      c = (pointer + k) % NUM_CLASSES;
-      if (eligible[c] && drr_deficit[shard][c] > 0) expected = c;
-    end
-    refill = expected < 0;
-    for (int c = 0; c < NUM_CLASSES && refill; c++) begin
-      if (eligible[c] && !drr_quantum_known[c]) begin
-        $display("drr: shard %0d class %0d quantum unknown after writes from both links, model stopped after %0d grants",
-                 shard, c, drr_checked[shard]);
-        drr_on[shard] = 0;
-        return;
+    // Try every candidate with every eligible set
+    cost = desc_cost[desc];
+    states = drr_states[shard];
+    next_states = 0;
+    predicted = '0;
+    all_refill = 1;
+    for (int i = 0; i < states; i++) begin
+      for (int choice = 0; choice < (1 << unknown.size()); choice++) begin
+        logic [11:0] eligible;
+        longint deficit [16];
+        int pointer;
+        int expected;
+        bit refill;
+        bit fresh;
+
+        eligible = known;
+        foreach (unknown[u]) if (choice[u]) eligible[unknown[u]] = 1;
+        for (int c = 0; c < 16; c++) deficit[c] = drr_deficit[shard][i][c];
+        pointer = drr_pointer[shard][i];
+
+        // Pick from the pointer among positive deficits, else refill and pick after the pointer
+        expected = -1;
+        for (int k = 0; k < NUM_CLASSES && expected < 0; k++) begin
+          int c;
+          c = (pointer + k) % NUM_CLASSES;
+          if (eligible[c] && deficit[c] > 0) expected = c;
+        end
+        refill = expected < 0;
+        for (int k = 1; k <= NUM_CLASSES && expected < 0; k++) begin
+          int c;
+          c = (pointer + k) % NUM_CLASSES;
+          if (eligible[c]) expected = c;
+        end
+        if (refill) begin
+          for (int c = 0; c < NUM_CLASSES; c++) if (eligible[c]) deficit[c] += drr_quantum[c];
+        end
+        predicted[expected] = 1;
+        all_refill &= refill;
+        if (i == 0 && choice == 0) begin
+          first_state = refill ? " after a refill" : "";
+          first_state = $sformatf("pointer %0d, eligible %h, deficits%s", pointer, eligible, first_state);
+          for (int c = 0; c < NUM_CLASSES; c++) first_state = {first_state, $sformatf(" %0d", deficit[c])};
+        end
+        if (expected != cls) continue;
+
+        // Stop where a kept state would take a quantum the model does not know
+        for (int c = 0; c < NUM_CLASSES && refill; c++) begin
+          if (eligible[c] && !drr_quantum_known[c]) begin
+            $display("drr: shard %0d class %0d quantum unknown after writes from both links, model stopped after %0d grants",
+                     shard, c, drr_checked[shard]);
+            drr_on[shard] = 0;
+            return;
+          end
+        end
+
+        // Charge the grant and keep the state unless it is already kept
+        deficit[cls] -= cost;
+        fresh = 1;
+        for (int j = 0; j < next_states && fresh; j++) begin
+          bit same;
+          same = 1;
+          for (int c = 0; c < NUM_CLASSES; c++) if (next_deficit[j][c] != deficit[c]) same = 0;
+          if (same) fresh = 0;
+        end
+        if (!fresh) continue;
+        if (next_states == DRR_STATES) begin
+          $display("drr: shard %0d has more than %0d candidate states, model stopped after %0d grants", shard,
+                   DRR_STATES, drr_checked[shard]);
+          drr_on[shard] = 0;
+          return;
+        end
+        for (int c = 0; c < 16; c++) next_deficit[next_states][c] = deficit[c];
+        next_states++;
       end
     end
-    if (refill) begin
-      for (int c = 0; c < NUM_CLASSES; c++) begin
-        if (eligible[c]) drr_deficit[shard][c] += drr_quantum[c];
-      end
-      for (int k = 1; k <= NUM_CLASSES && expected < 0; k++) begin
-        int c;
-        c = (pointer + k) % NUM_CLASSES;
-        if (eligible[c]) expected = c;
-      end
-      drr_refills[shard]++;
+
+    // Fail when no candidate gives the granted class
+    if (next_states == 0) begin
+      classes = "";
+      for (int c = 0; c < NUM_CLASSES; c++) if (predicted[c]) classes = {classes, $sformatf(" %0d", c)};
+      if (unknown.size() > 0) first_state = {first_state, ", unknown readiness of class"};
+      foreach (unknown[u]) first_state = {first_state, $sformatf(" %0d", unknown[u])};
+      fail($sformatf("shard %0d granted class %0d to core %0d, deficit round robin gives class%s from %0d candidate states (first state %s)",
+                     shard, cls, core, classes, states, first_state));
     end
-    if (expected != cls) begin
-      deficits = refill ? " after a refill" : "";
-      for (int c = 0; c < NUM_CLASSES; c++) deficits = {deficits, $sformatf(" %0d", drr_deficit[shard][c])};
-      fail($sformatf("shard %0d granted class %0d to core %0d, deficit round robin gives class %0d (pointer %0d, eligible %h, deficits%s)",
-                     shard, cls, core, expected, pointer, eligible, deficits));
+
+    // Count the grant and its refill only when the prediction was unique
+    if (predicted == 16'(1) << cls) begin
+      drr_checked[shard]++;
+      if (all_refill) drr_refills[shard]++;
+    end else begin
+      drr_unsure[shard]++;
     end
-    drr_pointer[shard] = cls;
-    drr_deficit[shard][cls] -= desc_cost[desc];
-    drr_service[shard][cls] += desc_cost[desc];
-    drr_checked[shard]++;
+    drr_service[shard][cls] += cost;
+
+    // Keep the surviving states
+    for (int j = 0; j < next_states; j++) begin
+      drr_pointer[shard][j] = cls;
+      for (int c = 0; c < 16; c++) drr_deficit[shard][j][c] = next_deficit[j][c];
+    end
+    drr_states[shard] = next_states;
+    if (next_states > drr_states_max[shard]) drr_states_max[shard] = next_states;
   endtask
 
   // Check one grant against the model

@@ -1169,8 +1169,19 @@
     running = 1;
     while (running) begin
       wait_cycles(100);
+
+      // Wait while a followed shard has backlogged events left
       running = 0;
-      for (int s = 0; s < 4; s++) if (drr_on[s]) running = 1;
+      for (int s = 0; s < 4; s++) begin
+        if (!drr_on[s]) continue;
+        foreach (backlog[i]) begin
+          foreach (drr_flows[s][backlog[i]][j]) begin
+            int flow;
+            flow = drr_flows[s][backlog[i]][j];
+            if (pending_events[0][flow].size() + pending_events[1][flow].size() > 0) running = 1;
+          end
+        end
+      end
       if (cycle - start > 6000) running = 0;
     end
     for (int s = 0; s < 4; s++) begin
@@ -1181,6 +1192,8 @@
       end
       $display("drr: shard %0d, %0d grants predicted, %0d refills, service over quantum%s", s, drr_checked[s],
                drr_refills[s], shares);
+      $display("drr: shard %0d, %0d grants followed without a unique prediction, at most %0d candidate states", s,
+               drr_unsure[s], drr_states_max[s]);
       if (drr_checked[s] < 120) fail($sformatf("bench: only %0d grants of shard %0d were predicted", drr_checked[s], s));
       drr_on[s] = 0;
     end
@@ -1433,8 +1446,19 @@
     running = 1;
     while (running) begin
       wait_cycles(100);
+
+      // Wait while a followed shard has events left on the probed classes
       running = 0;
-      for (int s = 0; s < 4; s++) if (drr_on[s]) running = 1;
+      for (int s = 0; s < 4; s++) begin
+        if (!drr_on[s]) continue;
+        foreach (classes[i]) begin
+          foreach (drr_flows[s][classes[i]][j]) begin
+            int flow;
+            flow = drr_flows[s][classes[i]][j];
+            if (pending_events[0][flow].size() + pending_events[1][flow].size() > 0) running = 1;
+          end
+        end
+      end
       if (cycle - start > 8000) running = 0;
     end
     for (int s = 0; s < 4; s++) begin
