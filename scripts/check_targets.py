@@ -25,6 +25,7 @@ SHARDS = ["u_shard0", "u_shard1", "u_shard2", "u_shard3"]
 # Spare groups, and the cells that the flow adds, which the groups do not serve
 SPARE = re.compile(r"^spare_([a-z]+)_(\d+)_")
 SPARE_REACH_UM = 16.0
+SPARE_SPREAD_UM = 8.0
 ADDED = re.compile(r"^(input|output|rebuffer|split|load_slew|max_length|remap|wire|hold|clkbuf|clkload|clknet|"
                    r"memory_clock|delay|port_buffer|PHY_EDGE|TAP_)")
 TIE = re.compile(r"^TIE(HI|LO)")
@@ -348,6 +349,15 @@ def main():
                 farthest = max(min(abs(x - sx) + abs(y - sy) for sx, sy in sites) for x, y in served[kind])
                 texts.append("%s %d groups, farthest cell %.1f um" % (kind, len(sites), farthest))
                 passed = passed and farthest <= SPARE_REACH_UM
+
+                # A group counts only where its cells stand together, since the reach is taken
+                # from their centre
+                spread, widest = max(
+                    (max(abs(x - sum(a for a, _ in members) / len(members))
+                         + abs(y - sum(b for _, b in members) / len(members)) for x, y in members), number)
+                    for (group_kind, number), members in groups.items() if group_kind == kind)
+                texts.append("%s group %s spread %.1f um" % (kind, widest, spread))
+                passed = passed and spread <= SPARE_SPREAD_UM
             return "; ".join(texts), passed
         return check
 
@@ -481,8 +491,8 @@ def main():
     judge("outline aspect", "1.8 to 2.2", outline)
     judge("SLVT share, shard", "32%", slvt("shard", args.shard_def))
     judge("SLVT share, top", "32%", slvt("top", args.top_def))
-    judge("spare cells, shard", "16 um reach", spares("shard", args.shard_def, ["logic"]))
-    judge("spare cells, top", "16 um reach", spares("top", args.top_def, ["logic", "bus"]))
+    judge("spare cells, shard", "16 um reach, 8 um spread", spares("shard", args.shard_def, ["logic"]))
+    judge("spare cells, top", "16 um reach, 8 um spread", spares("top", args.top_def, ["logic", "bus"]))
     judge("clock at port registers, shard", "figures", clocks("sch_shard", args.shard_report))
     judge("clock at port registers, top", "figures", clocks("auriga_sch", args.top_report))
     judge("IR drop, both levels", "3%", ir_sum)
