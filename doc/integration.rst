@@ -66,7 +66,7 @@ form missed by 3.2 ps of hold at TT, and the files of one corner match sign-off 
 ``make handoff-check`` reads each level's hand-off views alone in a fresh timer session for every
 mode and sign-off corner, and compares the worst setup and hold slack with the sign-off run's. Every
 one of the twelve sessions of each grade was within 0.001 ps in the release runs of releases 1.1
-and 1.2 (``release_1_1``, ``release_1_2``), and the check failed as required on a copy of the shard's constraints with one
+and 1.2 (``release_1_1``, ``release_1_2``) and on release 1.3's layouts (``signoff_7``), and the check failed as required on a copy of the shard's constraints with one
 port budget taken out. Time the block as
 sign-off does:
 
@@ -116,37 +116,38 @@ and the scan chains are the same at both grades.
      - 1,119.8 ps
      - 1,052.6 ps
    * - Mean ``sched_clk`` arrival at the port registers, SS
-     - 379.6 ps, port register skew 11.8 ps
-     - 419.2 ps, port register skew 18.0 ps
+     - 396.0 ps, port register skew 16.1 ps
+     - 343.5 ps, port register skew 12.2 ps
    * - Mean ``bus_clk`` arrival at the bus registers, SS
-     - 246.0 ps
-     - 244.8 ps
+     - 233.9 ps
+     - 201.2 ps
    * - Top's sign-off, setup (SS) and hold (FF)
-     - +89.2 ps (``core_gnt_ready[1]``), +7.6 ps (``pbus_in[526]``)
-     - +9.4 ps (``nic_data[128]``), +9.6 ps (``u_req_xbar.parked_classes[16]``)
+     - +4.7 ps (``u_req_xbar.parked_classes[46]``), +9.1 ps (``u_gnt_xbar.queue_head[220]``)
+     - +6.1 ps (``u_req_xbar.parked_classes[2]``), +10.2 ps (``u_req_xbar.ready_classes[14]``)
    * - Flat timing across the hierarchy, setup (SS) and hold (FF)
-     - +37.0 ps, +7.7 ps
-     - +10.2 ps, +9.6 ps
+     - +4.2 ps, +9.1 ps
+     - +5.4 ps, +9.9 ps
    * - Shift mode setup at SS (``sched_rst_n``)
-     - +1,071.5 ps
-     - +1,000.3 ps
+     - +1,065.5 ps
+     - +974.9 ps
    * - Power at the workload
-     - 342.5 mW, 71.68 mW a shard
-     - 358.6 mW, 74.83 mW a shard
+     - 342.6 mW, 71.75 mW a shard
+     - 356.9 mW, 74.85 mW a shard
    * - Static drop, top's sign-off check
-     - 1.36% (VDD), 1.45% (VSS)
-     - 1.43% (VDD), 1.52% (VSS)
+     - 1.37% (VDD), 1.51% (VSS)
+     - 1.42% (VDD), 1.51% (VSS)
    * - Static drop over both levels, flat
-     - 1.649% (VDD), 1.759% (VSS)
-     - 1.735% (VDD), 1.845% (VSS)
+     - 1.646% (VDD), 1.806% (VSS)
+     - 1.719% (VDD), 1.835% (VSS)
 
-Both columns come from the release run of release 1.2 (``release_1_2``), whose figures equal the
-run record of ``signoff_5``; the clock arrivals are sign-off's ``clocks`` check. The sections below
+Both columns come from the run record ``signoff_7``, on the layouts of commit 7cfebaf, which hold
+both release 1.3 changes. No release run has yet been made on them. The clock arrivals are
+sign-off's ``clocks`` check. The sections below
 give the 893 MHz grade's figures of release 1.0 (``signoff_3``, ``top_route_2``) where they name
-those runs; the top's layouts of releases 1.1 and 1.2 differ from release 1.0's through the changes
+those runs; the top's later layouts differ from release 1.0's through the changes
 of ``grade950_attempt_1`` (timing views on wires, the shards' clocks lined up with the top's, hold
-buffers taken off setup paths) and of ``spare_cells_1`` (spare cells), so for release 1.2 its
-figures are those of the table above.
+buffers taken off setup paths), of ``spare_cells_1`` (spare cells) and of ``top_route_3`` (the top
+placed for wire length alone), so for release 1.3 its figures are those of the table above.
 
 The throughput figures hold while every shard has events queued. Hashed traffic at the line rate of
 both ports loads every shard's add slot to its limit, so it is carried only while the stores hold a
@@ -159,10 +160,14 @@ The top delays each shard's clock pin so that the shard's registers and the top'
 The Liberty views of both levels state on each clock pin the minimum period that the level's own
 register paths allow at that corner, on the final layout's wires: the period less the worst setup
 slack of those paths. Port paths are left out, because you time them through the views' setup and
-clock-to-output arcs. The shard's slow view states 1,091.15 ps at 893 MHz and 1,027.99 ps at
-950 MHz, so the top's minimum-period item passes by 28.6 ps and 24.6 ps (``signoff_5``); the top's
-slow view states 1,039.08 ps on ``sched_clk`` and 787.83 ps on ``bus_clk`` at 893 MHz, and
-1,018.22 ps and 842.46 ps at 950 MHz (``make handoff`` of each grade in ``release_1_2``). Release 1.0's views stated the period
+clock-to-output arcs. The shard's slow view states 1,083.57 ps at 893 MHz and 1,027.12 ps at
+950 MHz, so the top's minimum-period item passes by 36.2 ps and 25.5 ps. The top's slow view
+states 1,119.84 ps on ``sched_clk`` and 825.93 ps on ``bus_clk`` at 893 MHz, and 1,048.68 ps and
+806.49 ps at 950 MHz (``make handoff`` of each grade in ``signoff_7``). At 893 MHz the stated
+``sched_clk`` figure is 0.04 ps above the period. It comes from the timer's minimum-period search,
+which reads 5 to 9 ps more than the setup slack of the same paths, while sign-off gives those paths
++4.7 ps. A minimum-period check of the top's view at 893 MHz will therefore fail by 0.04 ps, and
+this stays open. Release 1.0's views stated the period
 less 4 ppm, a figure of the view writer's own (``shard_views_1``).
 
 Outline and pins

@@ -534,7 +534,7 @@ Reach
 ~~~~~
 
 Every logic cell lies within 16 um (Manhattan) of a group of its kind, measured to the centre of
-the group's cells. That is the wire that one gate delay allows at SS. A ``NAND2xp5`` of the mix
+the group's cells, and every cell of a group lies within 8 um of that centre. That is the wire that one gate delay allows at SS. A ``NAND2xp5`` of the mix
 drives about 9.6 kohm (its Liberty adds 13.8 ps per 1.44 fF at SS), and a signal wire is about
 0.173 fF and 32.3 ohm a um. A 16 um wire then adds 9.6 x 0.173 x 16 + 0.5 x 0.0323 x 0.173 x
 16\ :sup:`2` = 27.3 ps, the gate's own delay at a fanout of about four (27.1 ps at 1.44 fF and a
@@ -547,8 +547,9 @@ ports and long wires, since a functional change does not start there. It puts a 
 middle of the logic, then adds a group at the cell farthest from every group until every cell is
 within 14 um of one (13.5 um at the top), and then moves each group to the cell nearest the median
 of the cells it serves wherever they all stay within that distance. What is left of the 16 um is
-for the cells that move after global placement: repair and legalization moved a shard cell at most
-1.1 um and a top cell 2.5 um farther from its group in the runs with spare cells. The bus groups
+for the cells that move after global placement. On release 1.2's layouts repair and legalization
+moved a shard cell at most 1.1 um and a top cell 2.5 um farther from its group, but on release
+1.3's the placement's timing repair moved some cells 12 to 15 um (section Figures below). The bus groups
 follow the bus flops alone and join their channels' placement fences. The result spreads through the shard's logic between and beside the memory columns, and at the top
 through the north strip, the south strip, the end caps with the ingress and configuration logic and
 the channels, where logic lies.
@@ -587,33 +588,41 @@ Figures
      - Area (um2)
      - Share of the level's logic area
      - Farthest logic cell (um)
+     - Widest group (um)
    * - ``sch_shard``, 893 MHz
-     - 34
-     - 476
-     - 42.1
-     - 2.17%
-     - 12.8
-   * - ``sch_shard``, 950 MHz
      - 33
      - 462
      - 40.9
-     - 2.11%
-     - 12.6
+     - 2.07%
+     - 12.8
+     - 3.6
+   * - ``sch_shard``, 950 MHz
+     - 32
+     - 448
+     - 39.7
+     - 2.02%
+     - 27.1, missed
+     - 2.9
    * - ``auriga_sch``, 893 MHz
-     - 129 logic, 29 bus
-     - 1,951
-     - 181.4
-     - 3.09%
-     - 14.3 logic, 12.5 bus
+     - 132 logic, 16 bus
+     - 1,928
+     - 175.5
+     - 2.91%
+     - 20.5 logic, missed; 13.4 bus
+     - 11.7, missed
    * - ``auriga_sch``, 950 MHz
-     - 129 logic, 27 bus
-     - 1,941
-     - 179.9
-     - 2.89%
-     - 14.6 logic, 13.5 bus
+     - 157 logic, 15 bus
+     - 2,273
+     - 205.7
+     - 3.48%
+     - 15.6 logic, 10.6 bus
+     - 129.1, missed
 
-The figures come from the final layouts of commit d963e02 at both grades, the layouts of the run
-record ``signoff_5``, as the project's targets check gives them. The share is of the level's own
+The figures come from the final layouts of commit 7cfebaf at both grades, the layouts of the run
+record ``signoff_7``, as the project's targets check gives them. Three of the four miss the
+target. The placement's timing repair moved cells up to 15 um after the groups were placed, and
+groups sited among the few cells that global placement leaves over a shard or in a bus channel's
+fence were scattered by legalization (:doc:`../runs/spare_cells_2`). The share is of the level's own
 cell area without the spares, the shards and the memories.
 
 Release 1.3

@@ -56,8 +56,31 @@ Each command ended with exit code 0, and ``git status --short`` in the clone was
 No two whole sign-off runs overlapped. The top's release run reads, through ``levels``, the shard's
 report of ``make signoff``, whose ``lock`` check was not applicable.
 
+Attempt 2: a fresh clone of 7cfebaf, beside the lock
+----------------------------------------------------
+
+A fresh clone of commit 7cfebaf, beside the lock and with ``build/`` an empty folder, built both
+grades and ran ``make signoff SIGNOFF_FLAGS=--record`` at each, to renew the run record first and
+make the release from it after. The runs are in :doc:`signoff_7`. They found two faults that stop
+the release:
+
+- The top's gate-level simulation failed at seed 3 of ``backpressure,drr`` at both grades, because
+  the bench's model of the deficit round robin gave up two grants short of its bar. Commit 3cad0e9
+  mends the model, and the top's sign-off then passed at both grades.
+- The targets check fails on the spare cells at three of the four level and grade pairs. Three
+  changes to the flow were tried on it and none closed every level and grade
+  (:doc:`spare_cells_2`), so the layouts of 7cfebaf stand and the target is open.
+
+Release 1.3 waits for the spare-cell target. Its layouts will change with it, so the run record
+will be renewed again before the release runs.
+
 What remains for the release
 ----------------------------
+
+- Spare groups within reach at both levels and grades, with the top's timing closed at 950 MHz.
+- The run record renewed on those layouts.
+- A top whose slow view states a minimum period at or under the period: on 7cfebaf's 893 MHz
+  layout it states 0.04 ps above it (:doc:`signoff_7`, section Hand-off constraints).
 
 - A fresh clone of the release commit in a folder beside which the lock lies, so that sign-off's
   ``lock`` check compares the locked files with it in every run.

@@ -292,6 +292,46 @@ paths into the memories are estimates.
      - 0
      - 6,399
      - 81.39%
+   * - `signoff_7 <signoff_7.rst>`_, 893 MHz
+     - sch_shard
+     - release 1.3's RTL, GDS, sign-off
+     - +42.7
+     - 0
+     - +3.9
+     - n/a
+     - 0
+     - 2,014
+     - 52.95%
+   * - `signoff_7 <signoff_7.rst>`_, 893 MHz
+     - auriga_sch
+     - release 1.3's RTL, GDS, sign-off
+     - +4.7
+     - 0
+     - +9.1
+     - n/a
+     - 0
+     - 6,208
+     - 81.10%
+   * - `signoff_7 <signoff_7.rst>`_, 950 MHz
+     - sch_shard
+     - release 1.3's RTL, GDS, sign-off
+     - +32.2
+     - 0
+     - +5.7
+     - n/a
+     - 0
+     - 2,001
+     - 52.83%
+   * - `signoff_7 <signoff_7.rst>`_, 950 MHz
+     - auriga_sch
+     - release 1.3's RTL, GDS, sign-off
+     - +6.1
+     - 0
+     - +10.2
+     - n/a
+     - 0
+     - 6,111
+     - 80.95%
 
 The routed rows are the published layouts with sign-off's figures: the shard passes sign-off,
 and the top fails it on setup from the core ports, two memory clock edges and a 2.5% drop (its
@@ -370,3 +410,8 @@ mutants that survived them and the test that catches both, and why the mend is n
 `parked_ready_1 <parked_ready_1.rst>`_. The top's global routing with the mend, the changes judged
 there and the one that release 1.3 keeps, is in `top_route_3 <top_route_3.rst>`_. The first attempt
 at release 1.3, as the quantum clamp ECO, is in `release_1_3 <release_1_3.rst>`_.
+
+The run record of release 1.3's layouts at both grades, with the bench's model of the deficit round
+robin that the top's gate-level simulation needed, is in `signoff_7 <signoff_7.rst>`_, and the
+spare-cell target that those layouts miss, with the causes and three flow changes tried, in
+`spare_cells_2 <spare_cells_2.rst>`_.
