@@ -415,3 +415,7 @@ The run record of release 1.3's layouts at both grades, with the bench's model o
 robin that the top's gate-level simulation needed, is in `signoff_7 <signoff_7.rst>`_, and the
 spare-cell target that those layouts miss, with the causes and three flow changes tried, in
 `spare_cells_2 <spare_cells_2.rst>`_.
+
+A fourth flow change, which legalizes the spare groups with every other cell locked, and a change
+to the request crossbar's status registers tried with it, neither kept, are in
+`spare_cells_3 <spare_cells_3.rst>`_.
