@@ -66,7 +66,7 @@ form missed by 3.2 ps of hold at TT, and the files of one corner match sign-off 
 ``make handoff-check`` reads each level's hand-off views alone in a fresh timer session for every
 mode and sign-off corner, and compares the worst setup and hold slack with the sign-off run's. Every
 one of the twelve sessions of each grade was within 0.001 ps in the release runs of releases 1.1
-and 1.2 (``release_1_1``, ``release_1_2``) and on release 1.3's layouts (``signoff_7``), and the check failed as required on a copy of the shard's constraints with one
+1.2 and 1.3 (``release_1_1``, ``release_1_2``, ``release_1_3``), and the check failed as required on a copy of the shard's constraints with one
 port budget taken out. Time the block as
 sign-off does:
 
@@ -140,8 +140,8 @@ and the scan chains are the same at both grades.
      - 1.646% (VDD), 1.806% (VSS)
      - 1.719% (VDD), 1.835% (VSS)
 
-Both columns come from the run record ``signoff_7``, on the layouts of commit 7cfebaf, which hold
-both release 1.3 changes. No release run has yet been made on them. The clock arrivals are
+Both columns come from the release runs of release 1.3 (``release_1_3``), which give the figures
+of the run record ``signoff_7`` on the same layouts. The clock arrivals are
 sign-off's ``clocks`` check. The sections below
 give the 893 MHz grade's figures of release 1.0 (``signoff_3``, ``top_route_2``) where they name
 those runs; the top's later layouts differ from release 1.0's through the changes
@@ -163,7 +163,8 @@ slack of those paths. Port paths are left out, because you time them through the
 clock-to-output arcs. The shard's slow view states 1,083.57 ps at 893 MHz and 1,027.12 ps at
 950 MHz, so the top's minimum-period item passes by 36.2 ps and 25.5 ps. The top's slow view
 states 1,119.84 ps on ``sched_clk`` and 825.93 ps on ``bus_clk`` at 893 MHz, and 1,048.68 ps and
-806.49 ps at 950 MHz (``make handoff`` of each grade in ``signoff_7``). At 893 MHz the stated
+806.49 ps at 950 MHz (``make handoff`` of each grade in ``signoff_7``; the 893 MHz figures again
+in ``release_1_3``). At 893 MHz the stated
 ``sched_clk`` figure is 0.04 ps above the period. It comes from the timer's minimum-period search,
 which reads 5 to 9 ps more than the setup slack of the same paths, while sign-off gives those paths
 +4.7 ps. A minimum-period check of the top's view at 893 MHz will therefore fail by 0.04 ps, and

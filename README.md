@@ -10,31 +10,32 @@ crossbars, configuration and a 576-bit pass-through bus. Four copies of the hard
 
 ## Status
 
-Release 1.2 is the latest release: commit 865b9bc, with both speed grades of `sched_clk`, 893 MHz
-(the default build) and 950 MHz (`GRADE=950`, 1.0526 ns). Its fresh clone gave **SIGNOFF PASS** at
-both levels of both grades, with the hand-off check and the release runs
-([release_1_2](runs/release_1_2.rst)). Release 1.1 is commit f26fd4e and release 1.0 commit a3be797.
+Release 1.3 is the latest release: commit 9596ad1, with both speed grades of `sched_clk`, 893 MHz
+(the default build) and 950 MHz (`GRADE=950`, 1.0526 ns). It holds two changes in the RTL: a quantum
+write below 16,383 sets the quantum to 16,383, and a waiting core is held for a class parked at a
+shard only when no class of its set is ready at any shard (interface specification, sections
+Quantum writes and Requests, grants and releases; [parked_ready_1](runs/parked_ready_1.rst)). Both
+levels are laid out anew for it. A fresh clone of 9596ad1 beside the lock gave **SIGNOFF PASS** at
+both levels of both grades in whole sign-off runs with the release's `lock` and `record` checks,
+and the hand-off views passed their check ([release_1_3](runs/release_1_3.rst)). The project's own
+checks pass there except the targets check, which fails on the spare-cell target. That target is
+pending (`signoff/pending`) after four flow changes, so release 1.3 is not signed off in full.
+Release 1.2 is commit 865b9bc, release 1.1 commit f26fd4e and release 1.0 commit a3be797.
 
-Release 1.3 is not made. It holds two changes in the RTL: a quantum write below 16,383 sets the
-quantum to 16,383, and a waiting core is held for a class parked at a shard only when no class of
-its set is ready at any shard (interface specification, sections Quantum writes and Requests,
-grants and releases; [parked_ready_1](runs/parked_ready_1.rst)). Both levels are laid out anew for
-it. On those layouts, built from a fresh clone of commit 7cfebaf beside the lock, the whole sign-off
-gave **SIGNOFF PASS** at both levels of both grades, the top's at commit 3cad0e9, and renewed
-`runs/signoff.csv` ([signoff_7](runs/signoff_7.rst)). The project's own checks pass there except the
-targets check, which fails on the spare cells. The figures below come from `signoff_7` unless they
-name another run.
+The figures below come from the release runs of 9596ad1, which equal those of the run record
+[signoff_7](runs/signoff_7.rst) on the same layouts, unless they name another run.
 
 What stays open, at both grades unless named:
 
-- Release 1.3 waits for the spare-cell target (the plan, section Spare cells). On 7cfebaf's layouts a
+- The spare-cell target (the plan, section Spare cells) is missed and pending. In release 1.3 a
   logic cell lies 20.5 um from its group at the 893 MHz top and 27.1 um in the 950 MHz shard, against
   16 um, and groups of the top are scattered over 11.7 um (893 MHz) and 129.1 um (950 MHz) against 8.
-  The placement's timing repair moves cells after the groups are placed, and groups sited over a
-  shard or in a bus fence are scattered by legalization. Three flow changes were tried
-  ([spare_cells_2](runs/spare_cells_2.rst)). Placing the groups after that repair met the target
-  wherever it finished, but the 950 MHz top then missed setup by 133.5 ps at global routing, so the
-  flow stays as it is.
+  The repairs after the groups are sited move cells away from them, and groups sited over a shard or
+  in a bus fence are scattered by legalization. Four flow changes were tried
+  ([spare_cells_2](runs/spare_cells_2.rst), [spare_cells_3](runs/spare_cells_3.rst)). Siting the
+  groups after the placement's repair met the target wherever it finished, and with the groups
+  legalized alone at two of the four level and grade pairs, but with each the top missed setup at
+  global routing at one grade, so the flow stays as it is.
 - The top keeps little setup margin since the parked-hold mend: +4.7 ps at 893 MHz and +6.1 ps at
   950 MHz, both in the request crossbar's group pick, and +4.2 ps and +5.4 ps flat. The top is
   placed for wire length alone (`GPL_TIMING_DRIVEN = 0`), because with timing-driven placement it
@@ -89,7 +90,7 @@ What stays open, at both grades unless named:
 | Channels between shards | at most 12 um | 11.826 um | 11.826 um | own targets check |
 | Outline | about 2:1, fixed at RTL freeze | 364.01 x 181.98 um (66,243 um2), aspect 2.00; shard 71.98 x 157.14 um | the same | sign-off `goals` (locked limits) |
 | Cells over all levels | plan corrected to about 73,600 (12,000 a shard, 25,600 top); first estimate 113,000 | 72,184 logic cells (25,304 top, 11,720 a shard); placed 45,870 top, 14,511 a shard | 72,733 logic cells (25,549 top, 11,796 a shard); placed 43,264 top, 14,399 a shard | sign-off `size`, `placement` |
-| Spare cells | every logic cell within 16 um of a group of its kind, a group's cells within 8 um of its centre (the plan, section Spare cells) | **missed at the top**: shard 33 groups, farthest cell 12.8 um, widest group 3.6 um; top 132 logic and 16 bus groups, farthest 20.5 um, widest 11.7 um | **missed at both levels**: shard farthest 27.1 um; top widest group 129.1 um | own targets check; [spare_cells_2](runs/spare_cells_2.rst) |
+| Spare cells | every logic cell within 16 um of a group of its kind, a group's cells within 8 um of its centre (the plan, section Spare cells) | **missed at the top, pending**: shard 33 groups, farthest cell 12.8 um, widest group 3.6 um; top 132 logic and 16 bus groups, farthest 20.5 um, widest 11.7 um | **missed at both levels, pending**: shard farthest 27.1 um; top widest group 129.1 um | own targets check; [spare_cells_2](runs/spare_cells_2.rst), [spare_cells_3](runs/spare_cells_3.rst) |
 | Routing layers | shard M1-M5, top M1-M7, power M8-M9 | as required, 0 router violations at both levels | the same | sign-off `routing` |
 | SLVT share | at most 32% of cells | shard 13.7%, top 23.9% | shard 18.8%, top 25.4% | own targets check |
 | Static IR drop | 3% per rail over both levels; shares 2.0% top, 1.0% shard | top 1.37% (VDD), 1.51% (VSS); shard 0.62%, 0.58%; flat 1.65% and 1.81% | top 1.42%, 1.51%; shard 0.65%, 0.60%; flat 1.72% and 1.84% | sign-off `ir`, own flat drop check |
@@ -98,8 +99,8 @@ What stays open, at both grades unless named:
 | Coverage, mutants | lines and branches at least 90% | shard 100% and 100%, mutants 27 of 30 and 19 of 20 (3 survivors proved equivalent); top 100% and 99.68%, mutants 30 of 30 and 20 of 20 | the same | sign-off `coverage`, `mutants`; [mutants_1](runs/mutants_1.rst) |
 | Power at the workload | reported | top 342.6 mW, shard 71.75 mW | top 356.9 mW, shard 74.85 mW | sign-off `power` |
 | `fakeram_256x128` instances | none | none; an instance fails the build | the same | `make check-kit` |
-| Sign-off | SIGNOFF PASS at both levels | release 1.3's layouts: shard PASS, top PASS ([signoff_7](runs/signoff_7.rst)); releases 1.0, 1.1 and 1.2 ([release_1_2](runs/release_1_2.rst)) | release 1.3's layouts: shard PASS, top PASS (`signoff_7`); releases 1.1 and 1.2 | `make signoff` |
-| Hand-off constraints | worst slack of every mode and corner within 1 ps of sign-off | 12 of 12 sessions within 0.001 ps on release 1.3's layouts (`signoff_7`); fails on a copy with one port budget taken out | the same | [signoff_7](runs/signoff_7.rst) |
+| Sign-off | SIGNOFF PASS at both levels | release 1.3 (9596ad1): shard PASS, top PASS ([release_1_3](runs/release_1_3.rst)); releases 1.0, 1.1 and 1.2 ([release_1_2](runs/release_1_2.rst)) | release 1.3: shard PASS, top PASS (`release_1_3`); releases 1.1 and 1.2 | `make signoff SIGNOFF_FLAGS=--release` |
+| Hand-off constraints | worst slack of every mode and corner within 1 ps of sign-off | 12 of 12 sessions within 0.001 ps on release 1.3 (`release_1_3`); fails on a copy with one port budget taken out | the same | `make handoff`; [release_1_3](runs/release_1_3.rst) |
 
 ## Documents
 
@@ -127,7 +128,7 @@ with an empty home folder, `.ci/run` passed all seven steps in 10 minutes on thi
 | Command | What it does |
 |---|---|
 | `make` | Synthesizes both levels, takes them to GDS and checks the floorplan |
-| `make signoff` | Builds both levels, runs the whole sign-off of each level, one at a time, and the project's own checks (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`). With `RELEASE_ECO=NAME` it builds and signs off a metal-only ECO on the layouts instead (integration notes, section ECOs) |
+| `make signoff` | Builds both levels, runs the whole sign-off of each level, one at a time, and the project's own checks (add `SIGNOFF_FLAGS=--record` to renew `runs/signoff.csv`, or `SIGNOFF_FLAGS=--release` for a release's runs, which add the lock and record checks). With `RELEASE_ECO=NAME` it builds and signs off a metal-only ECO on the layouts instead (integration notes, section ECOs) |
 | `make own-checks` | Scan shift through every chain, four-state reset simulation, flat timing, the flat drop over both levels, and the targets that sign-off does not measure |
 | `make handoff` | After `make signoff`: the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF at each sign-off corner, stand-alone SDC of each mode and corner), then the check of the hand-off constraints against sign-off's slacks |
 | `make kit` | The kit set-up script, `flow/kit_setup.sh`: copies the ASAP7 platform to `build/kit/` and deletes the withdrawn `fakeram_256x128` views; synthesis runs it first, so every later step uses that copy |
