@@ -165,10 +165,11 @@ clock-to-output arcs. The shard's slow view states 1,083.57 ps at 893 MHz and 1,
 states 1,119.84 ps on ``sched_clk`` and 825.93 ps on ``bus_clk`` at 893 MHz, and 1,048.68 ps and
 806.49 ps at 950 MHz (``make handoff`` of each grade in ``signoff_7``; the 893 MHz figures again
 in ``release_1_3``). At 893 MHz the stated
-``sched_clk`` figure is 0.04 ps above the period. It comes from the timer's minimum-period search,
-which reads 5 to 9 ps more than the setup slack of the same paths, while sign-off gives those paths
-+4.7 ps. A minimum-period check of the top's view at 893 MHz will therefore fail by 0.04 ps, and
-this stays open. Release 1.0's views stated the period
+``sched_clk`` figure is 0.04 ps above the period, because the views are timed on the
+place-and-route tool's own extraction of the final layout, where the worst register path reads
+-0.04 ps. On sign-off's extraction the same path reads +4.20 ps and the minimum period 1,115.60 ps,
+and sign-off gives it +4.7 ps. A minimum-period check of the top's view at 893 MHz will therefore
+fail by 0.04 ps, and this stays open. Release 1.0's views stated the period
 less 4 ppm, a figure of the view writer's own (``shard_views_1``).
 
 Outline and pins

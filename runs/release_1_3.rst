@@ -144,4 +144,24 @@ What the release leaves open
   a group spreads over 11.7 um; at 950 MHz a shard cell stands 27.1 um away and a top group spreads
   over 129.1 um. The targets check therefore fails, and the design is not signed off in full.
 - The 893 MHz top's slow Liberty view states a minimum period of 1,119.84 ps on ``sched_clk``,
-  0.04 ps above the period (:doc:`signoff_7`, section Hand-off constraints).
+  0.04 ps above the period (:doc:`signoff_7`, section Hand-off constraints). ``write_abstract.tcl``
+  reads ``6_final.spef``, the place-and-route tool's own extraction, which differs from sign-off's.
+  The final stage also writes ``6_signoff.spef``, which equals sign-off's ``parasitics/SS.spef``
+  of the top but for its date line. One session of the view's script on the release clone's 893 MHz
+  top, on each file, read:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Parasitics
+       - Minimum period of ``sched_clk``
+       - Worst register path
+     * - ``6_final.spef``
+       - 1,119.84 ps
+       - -0.04 ps, ``u_req_xbar.parked_classes[46]`` to ``parked_core[0]``
+     * - ``6_signoff.spef``
+       - 1,115.60 ps
+       - +4.20 ps, ``u_req_xbar.parked_classes[46]`` to ``req_set[7]`` (sign-off: +4.7 ps)
+
+  Reading ``6_signoff.spef`` there mends it. The shard's views come from the same script and feed
+  the top's layout, so the change waits for the next layout of both levels and a new run record.

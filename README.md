@@ -41,8 +41,12 @@ What stays open, at both grades unless named:
   placed for wire length alone (`GPL_TIMING_DRIVEN = 0`), because with timing-driven placement it
   did not route ([top_route_3](runs/top_route_3.rst)).
 - The 893 MHz top's slow Liberty view states a minimum period of 1,119.84 ps on `sched_clk`, 0.04 ps
-  above the period, because the timer's minimum-period search reads 5 to 9 ps more than sign-off's
-  setup slack. A minimum-period check of that view fails by 0.04 ps.
+  above the period, so a minimum-period check of that view fails by 0.04 ps. The views are timed on
+  the place-and-route tool's own extraction of the final layout (`6_final.spef`), not on the
+  extraction that sign-off makes and the final stage repeats (`6_signoff.spef`). On the latter the
+  same session reads +4.20 ps on the worst register path and a minimum period of 1,115.60 ps
+  ([release_1_3](runs/release_1_3.rst)). The shard's views come from the same script and feed the
+  top's layout, so the mend waits for the next layout of both levels.
 - The shards' hold at FF is +3.9 ps (893 MHz) and +5.7 ps (950 MHz), where release 1.2 had +7.3 and
   +8.3 ps.
 - The quantum rule was first made as the metal-only ECO `eco/quantum_clamp` on release 1.2's base
@@ -122,8 +126,8 @@ step: the reference model's unit tests, the kit check (an instance of `fakeram_2
 the build), synthesis of both levels and placement of the shard, the floorplan and scan check of
 the placed shard, the early sign-off of both levels, the equivalence of the placed shard with its
 RTL, and the testbenches under the sign-off command (`make ci-bench`): the lock, design, bench,
-coverage and mutant checks of both levels on the RTL in `rtl/`. On a fresh clone of commit 29885ba
-with an empty home folder, `.ci/run` passed all seven steps in 10 minutes on this machine.
+coverage and mutant checks of both levels on the RTL in `rtl/`. On a fresh clone of commit 28b89ef
+with an empty home folder, `.ci/run` passed all seven steps in 9 minutes on this machine.
 
 | Command | What it does |
 |---|---|
